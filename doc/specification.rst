@@ -1,0 +1,795 @@
+=======================
+Orris-IC specification
+=======================
+
+Orris-IC is the shared instruction cache of our automotive safety GPU. Four
+lockstep core pairs fetch 256-bit words from it, and it holds 64 KB in eight
+set-interleaved banks of 8 KB. Each bank has four ways of 32 sets with 64-byte
+lines, its own ECC, a scrubber, a slot table that bounds the wait of every
+protection domain, and a March BIST engine. Misses go to the L2 over one miss
+port and come back over one 256-bit fill port, which also carries the
+configuration packets.
+
+The design is hardened as one bank partition (``orris_ic_bank``), placed eight
+times as ``u_bank0`` to ``u_bank7``, and a top level (``orris_ic``) that holds
+everything else in a vertical spine between two columns of four banks. It is
+built in ASAP7 for 1.06 GHz (``clk`` at 0.943 ns) at SS, 0.63 V, 100 C. The
+ports, registers and the rules that hold at them are given in
+:doc:`interface`, and what the chip around the cache must do is given in
+:doc:`integration`.
+
+Address map
+===========
+
+A fetch address has 40 bits. Consecutive lines go to consecutive banks, so a
+sequential stream visits every bank in turn and comes back to the same bank
+after 16 fetch words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - use
+   * - [4:0]
+     - byte
+     - byte in the 32-byte fetch word, ignored
+   * - [5]
+     - row
+     - which half of the 64-byte line
+   * - [8:6]
+     - bank
+     - selects the bank
+   * - [13:9]
+     - set
+     - set in the bank
+   * - [39:14]
+     - tag
+     - 26-bit tag
+
+The top sends a bank the 32-bit lane address ``{tag, set, row}`` and sends the
+L2 the 34-bit line address ``addr[39:6]``. For example, the fetch address
+``0x00_1234_5678`` has row 1, bank 1, set 11 and tag ``0x48d1``. Its lane
+address is ``0x123457`` and its line address ``0x48d159``.
+
+Request flow
+============
+
+Each pair drives two copies of every request (copy A and copy B). The top
+registers both copies every cycle and compares valid, address and domain. A
+difference is flagged on ``sm_lockstep_error`` for that pair, and copy A is
+served whatever copy B holds.
+
+Every bank has one request lane and one response lane per pair, so there are
+32 lanes each way. A pair may send a request to a bank only while the top holds a credit
+for that (pair, bank) lane. There are ``LANE_CREDITS`` = 2 credits per lane,
+and the bank's lane buffer and lane output queue are each that deep. A credit
+is spent when the request is sent and comes back when the top takes the
+response out of the bank, so a bank never holds a response that it has no
+room for.
+
+The core interface carries no tag, so responses go back to each pair in
+request order. The top keeps a 16-entry order FIFO per pair with the bank
+number of every outstanding request. It also counts, per (pair, bank), the
+responses that the bank has reported as queued. When the bank at the head of a
+pair's FIFO has a response queued, the top sends that bank a registered take
+and pops the FIFO. The take never waits for an answer from the bank, so every
+lane can deliver one response per cycle.
+
+Inside a bank, the requests of one lane complete in order. A request stays in
+its lane buffer until it has passed cycle 7 or its miss has been answered.
+
+Hit pipeline
+============
+
+Cycle 0 is the cycle in which copy A's request is accepted (valid and ready
+both high). A hit without contention is valid at the core port in cycle 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - cycle
+     - where
+     - work
+   * - 0
+     - top
+     - request accepted, both copies captured in the input registers
+   * - 1
+     - top
+     - copies compared, bank decoded, credit checked, order FIFO pushed,
+       pair request register loaded
+   * - 2
+     - spine
+     - lane request travels to the bank and is registered in its lane buffer
+   * - 3
+     - bank
+     - slot arbitration, tag SRAM address and enable of every way through the
+       BIST mux
+   * - 4
+     - bank
+     - tag SRAM read into the raw tag register
+   * - 5
+     - bank
+     - tag SEC-DED check, tag compare and MSHR match into the hit register
+   * - 6
+     - bank
+     - data and check SRAM address and enable of the hit way only
+   * - 7
+     - bank
+     - SRAM read, way mux, SEC-DED correction, byte parity into the lane
+       output queue, queued pulse registered
+   * - 8
+     - top
+     - the pair's FIFO head is this bank and a response is queued, so a take
+       is registered, the credit returned and the FIFO popped
+   * - 9
+     - bank
+     - the take pops the queue head into the lane response register
+   * - 10
+     - spine
+     - the pair's AND-OR chain over eight banks into the top response register
+   * - 11
+     - top
+     - ``core_rsp_*`` valid at the port
+
+The tag word is registered straight after its SRAM and checked in the next
+cycle, so that no SRAM output reaches the data SRAM address in one cycle.
+Every slot user (a lookup, a fill write, a scrub step or an injection) touches
+the tag SRAMs in its slot cycle and the data and check SRAMs exactly
+``DATA_OFFSET`` = 3 cycles later. Two slot users therefore never meet on one
+SRAM in one cycle, and any access sees every write of an earlier slot and none
+of a later one.
+
+Hit latency
+===========
+
+The latency of a request is counted from the later of two cycles, its
+acceptance and the cycle in which the previous response to the same pair was
+valid, to the cycle in which its own ``core_rsp_valid`` is high. We count it
+this way because responses are returned in order. A hit behind an older miss
+of its own pair can only be answered after that miss, so its count starts
+when the miss is answered.
+
+An idle hit takes 11 cycles. It takes 12 when it reaches the bank in the
+scrubber's slot while a scrub step is due. The requirement allows 12, so no
+spare cycle remains, and neither the cycle-7 path in the bank nor the cycle-10
+path in the spine can be split by a register.
+
+Under load a hit waits at most one table rotation (16 cycles) for its slot, so
+it returns within 27 cycles, against the limit of 28. The conditions under
+which this bound holds are given with the slot table below.
+
+Bank
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - lane buffers
+     - one FIFO of ``LANE_CREDITS`` entries (address and domain) per lane,
+       with a pointer to the next entry to arbitrate
+   * - slot arbiter
+     - 16-slot table, one slot per cycle, picks the user of the tag SRAMs
+   * - lookup pipeline
+     - cycles 3 to 7 of the hit pipeline
+   * - MSHRs
+     - one per lane, holding the line, row, domain, victim way, write enable,
+       error flag and state
+   * - fill unit
+     - two-beat fill buffer, parity check, SEC-DED encoding, the slot writes
+       of a fill
+   * - replacement
+     - way mask per domain and a round-robin victim pointer per domain
+   * - scrubber
+     - one read and correct step per ``SCRUB_INTERVAL`` rotations in slot 0
+   * - error injection
+     - read, flip and write of one SRAM word in slot 0
+   * - configuration
+     - the registers written by configuration packets
+   * - BIST engine
+     - March C- over the twelve SRAMs, then the tag sweep
+   * - SRAM wrappers
+     - one macro each, with the mux between the functional and the BIST side
+
+Order within a lane
+-------------------
+
+A lookup can miss (cycle 5), find its line in a live MSHR (cycle 5), or find
+uncorrectable data in its row and turn into a miss (cycle 7). In each case
+every younger lookup of the same lane then in cycles 3 to 7 is cancelled, and
+the pointer steps back so that they are arbitrated again in order. A
+missed request holds its lane until its response is written into the lane
+output queue.
+
+For example, pair 0 fetches line L (bank 2, not cached) and one cycle later
+line M (bank 2, cached). Both use lane 0 of bank 2. L misses at cycle 5 and M,
+one cycle behind, is cancelled. M is looked up again after L's fill has been
+queued, so pair 0 gets L's data first and M's second.
+
+A conversion at cycle 7 also cancels every lookup of the same set then in
+cycles 3 to 6, in any lane. They replay and find the new MSHR, so a line is
+never allocated twice.
+
+MSHRs and fills
+---------------
+
+Each lane has one MSHR, which moves through the states free, wait_miss_sent,
+wait_fill and writing. A lookup that matches the line of any live MSHR waits
+and replays after that MSHR is free. A lookup that misses while its own lane's
+MSHR is still live (writing) also waits.
+
+The fill buffer holds one fill at a time. It checks the byte parity of each
+beat as it arrives. When both beats are in, the requested row goes straight
+into the lane output queue with its error flag set if the L2 flagged the fill
+or either beat had a parity error. That answers the miss and frees the lane.
+If both beats are clean and the MSHR's write enable is set, the line is then
+written in three slot operations:
+
+1. the victim way's tag is written invalid and data row 0 is written,
+2. data row 1 is written,
+3. the tag is written valid with the new tag.
+
+The MSHR stays live until the third write has passed cycle 5. A lookup of the
+line can therefore never find it missing from both the tags and the MSHRs.
+When the line is not written, the MSHR is freed as soon as the response has
+been queued. A fill whose id has no MSHR in wait_fill is dropped.
+
+Replacement and the slot table
+------------------------------
+
+Each domain has a way mask. The mask limits where the domain's misses are
+allocated, and a lookup hits in any valid way whatever its domain. The victim
+is chosen round-robin among the mask's ways when the miss is allocated (cycle
+5, or cycle 7 for a conversion, in which case the victim is the bad way). A
+domain with an empty mask never allocates, and its misses are answered from
+the fill buffer.
+
+The slot table has 16 slots and advances one slot per cycle. Slot 0 belongs to
+the scrubber and slots 5, 10 and 15 to the fill unit. These four are fixed.
+The other twelve each hold a domain, and at reset they are given to domains
+0, 1, 2, 3 in turn, so every domain has three slots with gaps of 5, 5 and 6.
+A table write takes effect at the next slot 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - slot
+     - first served, then the next in line when the first has nothing
+   * - domain slot
+     - the owner domain's lanes in round-robin order, then any lane in
+       round-robin order, then the fill unit
+   * - fill slot
+     - the fill unit, then any lane in round-robin order
+   * - slot 0
+     - a due injection or scrub step, then any lane, then the fill unit
+
+A lane offers only its oldest request that has not yet been arbitrated. The
+table is work-conserving, but a busy owner is never passed over, so fills and
+the scrubber can never take a slot from a domain that has work.
+
+The loaded bound follows from this. Suppose a domain holds k slots in a bank
+and at most k pairs fetch in that domain there. A waiting hit is then served
+within its domain's next k slots, because round-robin serves every other lane
+of the domain at most once before it. Those k slots fall within one rotation
+of 16 cycles, so the hit waits at most 16 cycles and returns within
+11 + 16 = 27. The reset table gives every domain three slots, which covers up
+to three pairs sharing a domain.
+
+The bound does not hold in these cases:
+
+* a domain with no slot in a bank is served there only in idle slots and has
+  no bound,
+* a domain used by more pairs than it has slots can wait more than one
+  rotation,
+* a request whose wait spans a slot table change,
+* a lookup cancelled by an uncorrectable-data conversion in its set, and a
+  lookup that finds its line in a live MSHR, since those are misses.
+
+Software should give a domain either no slot in a bank or at least as many
+slots as the pairs that fetch in it.
+
+ECC
+---
+
+The tag word ``{valid, tag}`` has 27 bits and is protected by a (34,27)
+Hsiao SEC-DED code with 7 check bits. The 34-bit code word sits in bits
+[33:0] of the 46-bit tag SRAM word, and bits [45:34] are written 0 and never
+read. A data row of 256 bits is coded as two 128-bit halves, each with a
+(137,128) code of 9 check bits. The check SRAM word is
+``{3'b000, check_high, check_low}``.
+
+A lookup corrects single-bit tag and data errors on the fly and reports them
+on ``ecc_corrected``, without writing anything back. An uncorrectable tag word
+never hits. Uncorrectable data in the hit row turns the lookup into a miss
+with the bad way as victim, so the line is fetched again from the L2. Both are
+reported on ``ecc_uncorrected``. If the refetched line is not written (a bad
+fill, or an empty mask), the bad line stays valid until the scrubber reaches
+it, and every lookup of it is converted again.
+
+Scrubber
+--------
+
+The scrubber takes one step every ``SCRUB_INTERVAL`` rotations (reset 1, 0
+stops it). It walks (way, set, row) with the row changing fastest, then the
+set, then the way, so one pass of a four-way bank has 256 steps. At the reset
+interval of 1 a pass takes 256 x 16 = 4,096 cycles (about 3.9 us), and an
+interval of 1,000 makes it about 3.9 ms.
+
+A step reads the tag and the data and check words in slot 0 and writes back
+in the next slot 0 when something has to change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - found
+     - written back
+   * - single-bit tag error
+     - the corrected tag
+   * - uncorrectable tag
+     - an invalid tag
+   * - valid line, single-bit data error
+     - the corrected row
+   * - valid line, uncorrectable data
+     - an invalid tag
+
+The data of an invalid line is not checked. A write-back is cancelled if any
+write to the same way and set happens between its read and its write, because
+it would otherwise restore a stale word.
+
+Error injection
+---------------
+
+An injection request names the SRAM kind (tag, data or check), way, set, row,
+one bit and optionally a second bit. In the next slot 0 the bank reads the raw
+word, flips the bits and writes the word back in the following slot 0. It
+goes ahead of the scrubber and is cancelled in the same way. The outcome
+(done, cancelled or rejected) is kept in the bank's injection status, which
+the TAP can read.
+
+Configuration
+-------------
+
+Configuration packets come in over the fill port and set the way masks, the
+slot table, the scrub interval and injection requests. A packet goes to one
+bank or to all eight at once. The registers and when each takes effect are
+given in :doc:`interface`. A configuration packet never touches an MSHR.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - input registers and comparators
+     - both copies of every core request, compared every cycle
+   * - skid buffers
+     - two entries per pair, so that the registered ready still allows one
+       request per cycle
+   * - credit counters
+     - 32, one per (pair, bank), reset to ``LANE_CREDITS``
+   * - order FIFOs
+     - one per pair, 16 entries of 3 bits
+   * - queued counters and take logic
+     - one counter per (pair, bank), at most one take per pair per cycle
+   * - response chains
+     - per pair, an AND-OR over the eight banks into one response register
+       that drives both cores
+   * - miss arbiter
+     - round-robin over the banks' miss outputs into the L2 miss register
+   * - fill stage
+     - input register and skid, one fill credit per bank, broadcast of
+       configuration packets
+   * - reset
+     - ``rst_n`` synchronizer and a registered reset per bank and for the top
+   * - safety outputs
+     - registered pulses for lockstep and ECC events
+   * - TAP and BIST control
+     - IEEE 1149.1 TAP, the BIST start and the status snapshot
+
+Memories
+========
+
+Each way of a bank uses three kit macros, so a four-way bank has 12 SRAMs and
+the cache 96. Each sits behind a wrapper that holds its BIST mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 20 35
+
+   * - use
+     - macro
+     - size (um)
+     - contents
+   * - tag
+     - ``fakeram_32x46``
+     - 6.08 x 11.2
+     - 32 sets of a 34-bit code word
+   * - data
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 32 sets x 2 rows of 256 bits
+   * - check
+     - ``fakeram7_64x21``
+     - 5.51 x 11.2
+     - two 9-bit checks per data row
+
+The kit ships these macros with a typical-corner Liberty only. We derate it by
+10% for SS, which puts the clock-to-output at 240 ps, and every figure that
+rests on it is an estimate. The kit's model of ``fakeram7_64x256`` is an empty
+black box, so the project has its own simulation models of all three. They
+return unknown data after a cycle without a read, so the design must use a
+read output only in the cycle after its own read.
+
+BIST
+====
+
+Each bank has a March C- engine that runs on all twelve SRAMs in parallel at
+``clk``, through the muxes in the SRAM wrappers. March C- takes 10 operations
+per word, so a 64-word pass takes 640 cycles. The tag SRAMs have 32 words and
+take part in the first 32 addresses only. Two data backgrounds are run, solid
+(all zeros and all ones) and checkerboard (``0101`` and ``1010``), and the run ends with a sweep that writes every tag
+word invalid with a correct code. The engine records pass or fail and the
+first failing SRAM and address. When two SRAMs fail in the same cycle, the
+lower SRAM index is kept.
+
+BIST is started over the TAP on all eight banks at once, and a start is a mode
+change for the bank:
+
+1. ``lane_req_ready`` falls, so no new request enters the bank.
+2. Every request already in the bank is finished, misses included. The miss
+   and fill paths stay open, and the top keeps taking responses.
+3. The scrubber and any injection are parked.
+4. When the lane buffers and output queues are empty, every MSHR is free and
+   the fill buffer is free, ECC reports are masked and the SRAM muxes switch
+   to the BIST side.
+5. March C- runs, then the tag sweep.
+6. The muxes switch back and ``lane_req_ready`` rises with every line invalid.
+
+The BIST time is counted from the clk cycle of the synchronized start pulse
+to the cycle in which every bank's ``bist_busy`` is low again. In an idle
+cache it is the drain (a few cycles), 2 x 640 = 1,280 cycles of March C-, 32
+cycles of sweep and a few cycles to switch the muxes, about 1,320 cycles. With
+traffic, the drain also waits for the L2 to answer the misses in flight. The
+limit of 20,000 cycles therefore leaves about 18,000 cycles for that. Loading
+the start instruction takes about 9 tck cycles (about 190 clk cycles), and
+reading the status takes about 135 tck cycles (about 2,900 clk cycles), so a
+complete TAP-started run with its readback takes about 4,400 clk cycles in an
+idle cache. The figures for our netlists are measured by the ``bist`` and
+``bist_traffic`` bench runs.
+
+Resets
+======
+
+The cache has two reset domains. Every register of the clk domain has a
+synchronous reset (or none, for pure data), because the scan flops have no
+asynchronous reset. The TAP registers are the one exception, since IEEE
+1149.1 requires their reset to act without ``tck``.
+
+``rst_n`` resets the whole clk domain. It enters through a two-flop
+synchronizer and is registered again at the top and in each bank. Requests
+in flight are lost and get no response, the MSHRs are cleared, and the BIST
+state and results are cleared. After the reset each bank sweeps its tags
+invalid (32 cycles) with ``lane_req_ready`` low and the scrubber parked,
+because the SRAMs keep their contents through a reset and come up random at
+power-up. The TAP is not affected, and a BIST start that it requested while
+the clk domain was in reset is dropped (see BIST start crossing below).
+
+``trst_n`` resets the TAP alone, asynchronously. The TAP goes to
+Test-Logic-Reset with IDCODE in its instruction register, and its BIST request
+is cleared. The clk domain is not affected, and a reset of ``tck`` alone can
+neither start nor stop a BIST run.
+
+No port accepts a transfer while the logic behind it is in reset. From the
+internal reset of the clk domain until every bank has ended its tag sweep,
+``core_req_ready`` and ``l2_fill_ready`` are low and ``l2_miss_valid`` is low.
+The clk domain is counted as in reset from the cycle in which the synchronized
+reset reaches the port registers, at most four cycles after ``rst_n`` falls.
+The JTAG port accepts nothing while ``trst_n`` is low. Because a fill from
+before a reset could otherwise be taken for a new miss with the same id, the
+L2 must be reset with ``rst_n``.
+
+BIST start crossing
+-------------------
+
+The TAP holds a request level, ``bist_request``, which is set at Update-IR of
+the start instruction and cleared by ``trst_n``. On the clk side it passes a
+two-flop synchronizer and an edge register, and a start pulse is made only
+from a rising edge of the synchronized level. The synchronized level goes
+back to the TAP as ``bist_ack``, and the TAP clears its request when it sees
+the acknowledge. A new start is taken only while the request and the
+acknowledge are both low.
+
+The synchronizer and the edge register have no reset and keep sampling while
+the clk domain is in reset. A request that rises during a clk-domain reset is
+therefore seen as an edge inside the reset, and no edge is left to appear at
+its release. A ``trst_n`` that clears the request only lowers the level, and
+a falling level starts nothing.
+
+The status goes back to the TAP through a toggle handshake. Loading the
+status instruction toggles ``status_request``. The clk side then loads a
+115-bit snapshot of the live status and toggles ``status_ack``. Capture-DR of
+the status register loads the snapshot only when the two toggles agree.
+
+Protocol models
+===============
+
+The miss, fill and configuration messages on the L2 port and the bank
+pipeline that reads and writes the MSHRs and tags are modelled in Murphi and
+run with ``make model``, at the smallest sizes at which requests collide. The
+models are written to check that a line has at most one MSHR and is never in two ways, that
+a hit returns the data last written for its tag, that every pair is answered
+in request order, and that every accepted request is answered, across a BIST
+start as well. What each model leaves out and what it found are recorded
+with its run in ``runs/``.
+
+Throughput
+==========
+
+The cache must sustain 3.5 fetches per cycle with all domains active. Each
+pair can send at most one request per cycle, so the ceiling is 4. Each bank
+can start one lookup per cycle, and the slot table gives every slot to a lane
+whenever the scrubber and the fill unit have nothing to do. Four sequential
+streams load each bank with 4 / 8 = 0.5 lookups per cycle on average.
+
+The credits decide the rest. A credit is spent in cycle 1 and comes back with
+the take in cycle 8, so it can be spent again 8 cycles after it was last
+spent, plus any wait for a slot or for older responses of the pair. A
+sequential stream puts two fetch words into one line, so it sends two
+requests to a lane and comes back to that lane 16 cycles later. With
+``LANE_CREDITS`` = 2 both requests go out at once, and their credits are back
+in time if the round trip stays under 16 cycles, which leaves up to 7 cycles
+for slot waits. With one credit per lane, the second word of every line would
+wait a full round trip and a pair would run at about 2 fetches in 9 cycles.
+The order FIFO has 16 entries, the same as a pair's 8 x 2 credits, so it
+never limits first. The margin between 4 and 3.5 covers misses, scrub steps
+and slot contention when several pairs arrive at one bank together. The
+sustained rate is measured by the ``workload`` bench run.
+
+Floorplan
+=========
+
+Bank floorplan
+--------------
+
+The bank outline has an aspect ratio of 1.5:1 with its long side across the
+spine, and cells and macros fill 52% of the core. The core area A and its
+sides are::
+
+  A = (cell area + SRAM area) / 0.52
+  width = sqrt(1.5 A)
+  height = sqrt(A / 1.5)
+
+The twelve SRAMs of a four-way bank cover 4 x (1,556.1 + 68.1 + 61.7) =
+6,744 um2. At the estimate of 21,000 cells and an average cell of 0.12 um2
+(2,520 um2), A = 17,815 um2 and the core is about 164 x 109 um. A cache bank
+has many flops in its queues and registers, and a scan flop (``SDFHx1``,
+0.36 um2) is larger than a plain one, so the average may well be nearer
+0.15 um2. That gives 19,026 um2 and about 169 x 113 um. Each 0.01 um2 of
+average cell area adds about 400 um2 of core. The outline is therefore set
+from the cell area of the first scan-inserted synthesis, and the utilization
+script (``scripts/check_floorplan.tcl``) holds the placed bank to 52%.
+
+The four data SRAMs stand in two columns of two on the side away from the
+spine. All their pins are on one long edge (west in R0), so the outer column
+is mirrored (MY for a bank in the left column) and the inner column is not,
+and both face a central channel of about 15 um. The channel holds the way mux, the BIST input
+muxes, the BIST compare of the data SRAMs and the hold buffers. Only the
+selected word (256), the write data (256) and about 80 controls and fail bits
+then cross the inner column, about 600 nets in all. They cross on M6, which
+has 1,406 tracks over the 90 um or so of the column, so they use about 43% of them.
+With all four read words crossing, the count would be about 1,060, which is
+75% of those tracks before the power straps.
+
+The tag SRAMs sit just east of the inner column toward the north edge and the
+check SRAMs toward the south edge, leaving the middle free for the crossing
+nets. The logic and the ports fill the side toward the spine, and every port
+is on the spine-facing edge. The bank routes signals on M2 to M6. SRAM power
+pins are on M4 and get M5 straps, and the bank grid has M1 and M2 rails, M5
+and M6 straps and its supply pins on M6.
+
+Top floorplan
+-------------
+
+The banks stand in two columns of four on either side of the spine, R0 in the
+left column and MY in the right, so that every bank's ports face the spine.
+Channels between banks are at most 10 um wide. At the north end the spine
+widens into a head band of about 30 um along the north edge that holds the
+core port registers, the comparators and the response registers. The L2 port
+registers sit at the south end of the spine, and the TAP and BIST controller
+sit in the spine near the JTAG pins, reached through a channel.
+
+The spine width comes from the vertical wires at its busiest cut, which is
+between the third and fourth bank rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - wires
+     - count
+   * - response chains, 4 pairs x (256 data + 32 parity + valid + error)
+     - 1,160
+   * - request lanes, 4 x 34 plus a valid per bank below the cut
+     - 144
+   * - lane ready, queued and take of the banks below the cut
+     - 24
+   * - fill broadcast and the fill valid and free of the banks above
+     - 304
+   * - miss buses of the banks above the cut, 6 x 35
+     - 210
+   * - ECC, BIST and scan wires
+     - about 60
+   * - total
+     - about 1,900
+
+The spine routes vertically on M3, M5 and M7, whose pitches of 36, 48 and
+64 nm give 64 tracks per um together. At half their tracks that is 32 wires
+per um, so the wires need about 59 um. We make the spine 80 um wide, which
+leaves about a quarter for the M7 power straps and the pin access of the
+spine's own cells.
+
+The top outline follows from the bank. Its width is 2 x 164 + 80 plus about
+6 um at each side edge, or 420 um. Its height is 4 x 109 for the banks,
+3 x 10 for the channels, 30 for the head band and about 14 um at the south
+edge, or 510 um. Both grow with the bank outline. Core pins are on the north
+edge, L2 pins on the south edge and the JTAG, scan and reset pins on the west
+edge. Signals above the banks use M7 only.
+
+Timing budgets
+==============
+
+Every budget below is for SS, 0.63 V, 100 C, with 28 ps of setup
+uncertainty and 5% OCV.
+
+Cycle 7 in the bank
+-------------------
+
+The data SRAM feeds both the correction and the BIST compare, and the path to
+the lane output queue sets the stage count, so it has to close in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 943
+   * - setup uncertainty
+     - -28
+   * - OCV, 5% of the 590 ps path
+     - -30
+   * - flop setup (``DFFHQNx1``)
+     - -20
+   * - available
+     - 865
+   * - data SRAM clock to output, 218 ps derated 10%
+     - 240
+   * - way mux
+     - 40
+   * - SEC-DED syndrome and correction of a 128-bit half
+     - 250
+   * - byte parity
+     - 60
+   * - logic total
+     - 590
+   * - left for wire and loading
+     - 275
+
+Most of what is left goes to the wire from the SRAM pins across the channel
+and to the load of the BIST compare on the same read outputs.
+
+Bank ports and the spine
+------------------------
+
+Bank inputs are given 60% of the period outside the bank (566 ps) and outputs
+70% (660 ps), because the spine paths are long and every bank port is
+registered just inside. The BIST, injection and ECC status outputs get 75%,
+because the registers that take them at the top may sit anywhere in the
+spine. The longest of these is the cycle-10 response path,
+from a bank in the bottom row through its pair's AND-OR chain to the head
+band, about 450 um. After uncertainty, setup and OCV it has about 580 ps.
+Like the cycle-7 path, it cannot be given a second cycle.
+
+Clocking
+========
+
+``clk`` enters at the north edge on the spine's centre line. A trunk runs
+down the spine on M7, with a tap at each bank row that drives the two banks'
+clock pins and that row's spine registers. The bottom tap is about
+30 + 3 x 119 + 55 = 440 um from the port. At roughly 0.3 to 0.45 ps per um of
+repeated trunk (FF to SS) that is 130 to 200 ps of wire, and with the root and
+tap drivers the bottom row's bank pins see about 290 ps. The upper taps are
+padded with the same kind of repeated wire to that arrival, so that the match
+holds at both corners. The trunk is built by our own script, because the
+insertion limit leaves no room for a deeper tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - insertion, port to every flop and SRAM
+     - ps
+   * - port to bank clock pin (trunk and taps)
+     - 300
+   * - bank clock pin to flop or SRAM
+     - 250
+   * - held in hand
+     - 45
+   * - limit
+     - 595
+
+The 45 ps held in hand covers 5% OCV on the 550 ps path (28 ps) and the
+difference between the bank model's insertion and the flat tree.
+
+The skew limit of 100 ps is shared as 20 ps between bank clock pins, 60 ps
+inside a bank and 20 ps for the top registers, which are balanced to the mean
+arrival at the bank registers. The head band registers are next to the root,
+so they are padded to that arrival. Inside the 60 ps, the SRAM clock pins may
+run up to 40 ps ahead of the flops, because the SRAMs need 50 ps of hold and
+the early clock saves the hold buffers on their inputs. Port registers stay within
+30 ps of their mean arrival. Clock gates (``orris_ic_clock_gate``) gate the
+lane output queues, the fill buffer and the BIST engine. ``tck`` has a small
+tree of its own in the TAP's part of the spine.
+
+The insertion and skew over the whole hierarchy are measured by the flat
+insertion and skew script (``scripts/clock_report.tcl``) in every mode.
+
+Test
+====
+
+Each bank has 16 scan chains and the top has 8. Top chain k first runs
+through the top's own flops, in placement order, and then through the 16
+chains of bank k in series. They are joined at the bank's spine edge, where
+``scan_out[i]`` is placed next to ``scan_in[i+1]``. Chain lengths are within
+1% at each level. Since all banks are the same, the top segments are balanced
+so that the whole top chains are within 1%. The scan cells (``SDFHx1``) have
+only a QN output, so every cell inverts the shifted data. Scan-only wire is kept under 5% of
+the signal wire by ordering the chains by placement.
+
+A lockup latch ends every bank chain and every top segment, and one is placed
+wherever a chain passes from one clock branch to another (a clock gate or a
+trunk tap). Every crossing between clock branches or levels thus has one,
+and at the 100 MHz shift clock the latch's half cycle is far larger than any
+skew between branches. The TAP registers are reset asynchronously and are not
+in the chains. ``scan_out`` is tied to 0 in the RTL and the chains are
+stitched in the flow. The shift simulation (``scripts/scan_shift``) shifts
+through every chain of the final netlists.
+
+The cache has no pads, so its TAP has no boundary-scan register. BIST
+(above) tests the SRAMs, and the scan chains test the logic.
+
+Power and IR drop
+=================
+
+The IR limit is 3% per rail at 1.25 times the heavier of two loads, BIST on
+all SRAMs and the sustained fetch workload. The drops of the top grid and a
+bank grid add, so the 3% is shared as 2% for the top (12.6 mV at 0.63 V) and
+1% for a bank (6.3 mV). The top gets the larger share because it carries the
+current of all eight banks from the bumps, while a bank grid feeds only its
+own cells from supply pins spread over its area.
+
+At full rate the SRAMs draw 1.5 mW (data), 0.3 mW (tag) and 0.2 mW (check).
+In BIST every SRAM runs at full rate, which is 4 x 2.0 = 8 mW per bank and
+64 mW in all, or 80 mW (127 mA) at 1.25 times. In the fetch workload each bank
+sees about 0.44 lookups per cycle, and each lookup reads four tags and one
+data and check row. That is about 0.53 + 0.74 = 1.3 mW of SRAM power per bank.
+BIST is thus likely the heavier case, unless the cells draw much more while
+fetching. Sign-off checks the workload alone, at 1.6% for the top and 0.8%
+for a bank (the shares divided by 1.25). Our IR script (``scripts/ir_budget.tcl``)
+computes both loads at 1.25 times and holds the heavier to 2% and 1%. The
+workload's activity comes from the ``workload`` bench run.
+
+The top grid has M7 straps over the whole die and M8 and M9 straps under a
+50 um bump grid that alternates VDD and VSS. The bumps are the sources of the
+IR analysis. At most 35% of the cells at each level may be SLVT.
