@@ -1,0 +1,23 @@
+// Flop chain synchronizer without reset
+
+module orris_ic_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
