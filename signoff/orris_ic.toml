@@ -1,0 +1,73 @@
+# Orris-IC top level
+include = "signoff/orris_ic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orris_ic/1_synth.v"
+odb = "build/orris_ic/6_final.odb"
+gds = "build/orris_ic/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/orris_ic/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orris_ic/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/orris_ic/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/orris_ic/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/orris_ic/jtag.sdc"]
+
+# the hardened bank, placed eight times
+[[macro]]
+name = "orris_ic_bank"
+lef = "build/orris_ic_bank/views/orris_ic_bank.lef"
+gds = "build/orris_ic_bank/6_final.gds"
+lib = { slow = "build/orris_ic_bank/views/orris_ic_bank_slow.lib", fast = "build/orris_ic_bank/views/orris_ic_bank_fast.lib" }
+
+# SRAMs inside the bank, with our own models
+[[macro]]
+name = "fakeram_32x46"
+model = ["model/sram/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["model/sram/fakeram7_64x21.v"]
+
+# Port budgets that the limits leave to the project. The safety outputs leave
+# registers in the head band beside the core ports, so they get the core
+# outputs' 425 ps. Scan ports run at 100 MHz in shift and take 40% of that
+# period each way.
+[[timing.port]]
+name = ["sm_*"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the flow's scan stages"

@@ -1,0 +1,73 @@
+# Orris-IC bank partition
+include = "signoff/orris_ic_bank.limits.toml"
+design = "designs/orris_ic_bank.json"
+patience = 3
+
+[files]
+synth = "build/orris_ic_bank/1_synth.v"
+odb = "build/orris_ic_bank/6_final.odb"
+gds = "build/orris_ic_bank/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/orris_ic_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orris_ic_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/orris_ic_bank/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/orris_ic_bank/bist.sdc"]
+
+# SRAMs, with our own models
+[[macro]]
+name = "fakeram_32x46"
+model = ["model/sram/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["model/sram/fakeram7_64x21.v"]
+
+# Port budgets of the partition. The spine wires are long and the bank's own
+# paths from and to its ports are short, so inputs leave 60% of the period to the
+# top and outputs 70%. Test and status ports have their own shares, explained in
+# constraints/orris_ic_bank/ports.sdc. The first entry that names a port binds it.
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.4715]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.6601]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.2829]
+
+[[timing.port]]
+name = ["bist_busy", "bist_done", "bist_fail", "bist_fail_sram*", "bist_fail_addr*", "inject_status*", "ecc_corrected", "ecc_uncorrected"]
+output_ns = [0.0, 0.7072]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.6601]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by flow/common/scan_swap.tcl and scan_stitch.tcl"
