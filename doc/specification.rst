@@ -118,8 +118,8 @@ both high). A hit without contention is valid at the core port in cycle 11.
      - data and check SRAM address and enable of the hit way only
    * - 7
      - bank
-     - SRAM read, way mux, SEC-DED correction, byte parity into the lane
-       output queue, queued pulse registered
+     - SRAM read, way mux, SEC-DED check into the row register, queued
+       pulse registered
    * - 8
      - top
      - the pair's FIFO head is this bank and a response is queued, so a take
@@ -135,7 +135,12 @@ both high). A hit without contention is valid at the core port in cycle 11.
      - ``core_rsp_*`` valid at the port
 
 The tag word is registered straight after its SRAM and checked in the next
-cycle, so that no SRAM output reaches the data SRAM address in one cycle.
+cycle, so that no SRAM output reaches the data SRAM address in one cycle. In
+the same way the data row is registered raw in cycle 7 with its two
+syndromes and the error flags settle within that cycle, so the queued pulse
+goes out in time. The row is corrected and its byte parity formed in cycle 8,
+on the way from the row register into the lane output queue entry, and a take
+can reach that entry only in cycle 9.
 Every slot user (a lookup, a fill write, a scrub step or an injection) touches
 the tag SRAMs in its slot cycle and the data and check SRAMs exactly
 ``DATA_OFFSET`` = 3 cycles later. Two slot users therefore never meet on one
@@ -200,11 +205,12 @@ Order within a lane
 -------------------
 
 A lookup can miss (cycle 5), find its line in a live MSHR (cycle 5), or find
-uncorrectable data in its row and turn into a miss (cycle 7). In each case
-every younger lookup of the same lane then in cycles 3 to 7 is cancelled, and
-the pointer steps back so that they are arbitrated again in order. A
-missed request holds its lane until its response is written into the lane
-output queue.
+uncorrectable data in its row and turn into a miss (cycle 7). Each outcome is
+registered and acts in the next cycle. The younger lookups of the same lane
+are cancelled wherever they have got to by then (cycles 3 to 5 after a miss
+or a wait, 3 to 7 after a conversion), and the pointer steps back so that they
+are arbitrated again in order. A missed request holds its lane until its
+response is written into the lane output queue.
 
 For example, pair 0 fetches line L (bank 2, not cached) and one cycle later
 line M (bank 2, cached). Both use lane 0 of bank 2. L misses at cycle 5 and M,
@@ -654,8 +660,20 @@ uncertainty and 5% OCV.
 Cycle 7 in the bank
 -------------------
 
-The data SRAM feeds both the correction and the BIST compare, and the path to
-the lane output queue sets the stage count, so it has to close in one cycle.
+The data SRAM feeds the syndrome trees and the BIST compare, and the
+uncorrectable flag of the hit row has to reach the queued pulse register in
+the same cycle, because the top takes the response on that pulse. This path
+sets the stage count, so it has to close in one cycle. The correction waits in
+the row register and is applied in cycle 8. The uncorrectable flag needs the
+overall parity of the received half, which is taken over all 137 bits in a
+tree of its own beside the syndrome trees, so the flag is about nine gates
+deep. Only the queued pulse registers and the cycle-8 bookkeeping take the
+flag, and the write pointer and count of a lane output queue follow the pulse
+a cycle later.
+
+The figures below are from the placed bank at the slow corner with ideal
+clocks, LVT and RVT cells and 5% OCV in the delays. They rest on the kit's
+typical SRAM model derated by 10%, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -663,31 +681,26 @@ the lane output queue sets the stage count, so it has to close in one cycle.
 
    * - item
      - ps
-   * - clock period
-     - 943
-   * - setup uncertainty
-     - -28
-   * - OCV, 5% of the 590 ps path
-     - -30
-   * - flop setup (``DFFHQNx1``)
-     - -20
-   * - available
-     - 865
    * - data SRAM clock to output, 218 ps derated 10%
      - 240
-   * - way mux
-     - 40
-   * - SEC-DED syndrome and correction of a 128-bit half
-     - 250
-   * - byte parity
-     - 60
-   * - logic total
-     - 590
-   * - left for wire and loading
-     - 275
+   * - way mux and the wire across the channel
+     - 151
+   * - parity tree of a 137-bit half
+     - 294
+   * - uncorrectable flag
+     - 97
+   * - commit gate and its load, into the queued pulse register
+     - 105
+   * - arrival
+     - 887
+   * - required, 943 less 28 of setup uncertainty and 28 of flop setup
+     - 887
 
-Most of what is left goes to the wire from the SRAM pins across the channel
-and to the load of the BIST compare on the same read outputs.
+The one-hot way select is registered once for every 32 data bits and once
+for the check word, so that it reaches the way mux no later than the SRAM
+outputs. A single register drove 277 mux inputs and reached them about
+75 ps after the SRAM outputs. The clock tree may bring the SRAM clock pins up
+to 40 ps ahead of the flops (see Clocking), which this path gains.
 
 Bank ports and the spine
 ------------------------

@@ -75,7 +75,8 @@ module orris_ic_bank
   logic [LANES-1:0]                  lane_rewind_blocked;
   logic [LANES*LANES-1:0]            lane_rewind_wait;
   logic [LANES-1:0]                  miss_pending;
-  logic [LANES-1:0]                  queue_commit;
+  logic [LANES-1:0]                  queue_offer;
+  logic                              queue_good;
   logic [LANES-1:0]                  queue_empty;
   logic [DATA_WIDTH-1:0]             response_data;
   logic [PARITY_WIDTH-1:0]           response_parity;
@@ -262,7 +263,8 @@ module orris_ic_bank
       .clk           (clk),
       .rst_n         (rst_n_q),
       .test_mode     (test_mode),
-      .commit_lookup (queue_commit[lane]),
+      .offer_lookup  (queue_offer[lane]),
+      .lookup_good   (queue_good),
       .lookup_data   (response_data),
       .lookup_parity (response_parity),
       .load_fill     (answer_load[lane]),
@@ -360,7 +362,8 @@ module orris_ic_bank
     .maint_check_raw          (maint_check_raw),
     .maint_data_corrected     (maint_data_corrected),
     .maint_data_uncorrectable (maint_data_uncorrectable),
-    .queue_commit             (queue_commit),
+    .queue_offer              (queue_offer),
+    .queue_good               (queue_good),
     .response_data            (response_data),
     .response_parity          (response_parity),
     .ecc_corrected            (lookup_ecc_corrected),

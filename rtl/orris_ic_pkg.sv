@@ -45,6 +45,21 @@ package orris_ic_pkg;
   localparam int CHECK_SRAM_WIDTH = 21;
   localparam int CHECK_CODE_WIDTH = 2 * DATA_CHECK_WIDTH;
 
+  // (137,128) Hsiao code of a data half, one row of covered data bits per check
+  // bit (row 0 last). It has all 84 weight-3 columns and 44 weight-5 columns,
+  // picked so that every row covers 52 or 53 data bits.
+  localparam logic [DATA_CHECK_WIDTH*HALF_WIDTH-1:0] DATA_CODE_ROWS = {
+    128'h6b2d6acd5aaed348d221a4420d221040,
+    128'h9ab35ab356adaaa4a91152210a910820,
+    128'h66d4d6acd5ab65926488c91086488410,
+    128'h59ad55ab35671c711c44388841c44208,
+    128'hd66b356ad550fc0f03c20784203c2104,
+    128'h35aacd5aad5003ff003e007c1003e082,
+    128'hcd5ab356ab500000fffe0003f0001f81,
+    128'hb356acd5aad000000001fffff000007f,
+    128'hacd5ab356ab00000000000000fffffff
+  };
+
   // Slot table
   localparam int SLOTS = 16;
   localparam int SLOT_WIDTH = 4;

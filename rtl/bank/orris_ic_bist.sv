@@ -1,8 +1,9 @@
 // March C- engine for every SRAM of one bank, driving the BIST side of the wrappers.
 // A march_start pulse runs March C- over 64 addresses on all SRAMs at once, first with a
 // solid and then with a checkerboard background, and compares each read word in the
-// following cycle, keeping the first failing SRAM and address. Every run ends with a sweep
-// that writes each tag word invalid with a good code, and that sweep also runs alone after reset.
+// following cycle. The mismatch of each SRAM is registered, and the first failing SRAM
+// and address are kept a cycle later. Every run ends with a sweep that writes each tag
+// word invalid with a good code, and that sweep also runs alone after reset.
 
 module orris_ic_bist #(
   parameter int WAYS = 4
@@ -57,6 +58,7 @@ module orris_ic_bist #(
   logic             compare_polarity;
   logic             compare_background;
   logic [5:0]       compare_address;
+  logic [5:0]       mismatch_address;
 
   logic             element_reads;
   logic             element_writes;
@@ -76,6 +78,7 @@ module orris_ic_bist #(
   logic [255:0]     write_word;
   logic [255:0]     expected;
   logic [SRAMS-1:0] mismatch;
+  logic [SRAMS-1:0] mismatch_q;
   logic [3:0]       first_sram;
 
   // Engine clock
@@ -230,10 +233,23 @@ module orris_ic_bist #(
     assign mismatch[3*way+2] = compare_data & (|(check_rd[21*way +: 21] ^ expected[20:0]));
   end
 
+  // Mismatches registered before the first one is picked
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || march_start) begin
+      mismatch_q <= '0;
+    end else begin
+      mismatch_q <= mismatch;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    mismatch_address <= compare_address;
+  end
+
   always_comb begin
     first_sram = 4'd0;
     for (int index = SRAMS - 1; index >= 0; index--) begin
-      if (mismatch[index]) begin
+      if (mismatch_q[index]) begin
         first_sram = 4'(index);
       end
     end
@@ -252,10 +268,10 @@ module orris_ic_bist #(
       if (busy && last_address && sweeping) begin
         done <= background;
       end
-      if (!fail && |mismatch) begin
+      if (!fail && |mismatch_q) begin
         fail <= 1'b1;
         fail_sram <= first_sram;
-        fail_addr <= compare_address;
+        fail_addr <= mismatch_address;
       end
     end
   end

@@ -41,11 +41,11 @@ module orris_ic_config
     end
   end
 
+  // Code and value are taken every cycle and used only in the cycle after a packet,
+  // so that the fill port's valid does not have to enable them.
   always_ff @(posedge clk) begin
-    if (fill_valid && fill_config) begin
-      code <= fill_code;
-      value <= fill_value;
-    end
+    code <= fill_code;
+    value <= fill_value;
   end
 
   // Registers

@@ -1,8 +1,11 @@
 // One request lane of a bank. It keeps requests in arrival order until they are
 // answered, with an issue pointer that rewinds when the pipeline cancels a lookup,
 // and it stays blocked while its oldest request is a miss. Eligibility and the
-// owner match for the coming slot are registered a cycle ahead, so that cycle 3
-// starts from flops.
+// owner match for the coming slot are registered a cycle ahead in two versions,
+// without and with the request arriving in that cycle, and the registered arrival
+// picks one in cycle 3, since the lane port leaves little of its cycle. The next
+// state is likewise formed with and without the issue grant, which settles late,
+// and the grant only picks one.
 
 module orris_ic_lane_buffer
   import orris_ic_pkg::*;
@@ -47,6 +50,7 @@ module orris_ic_lane_buffer
   logic [LANE_INDEX_WIDTH-1:0] tail;
   lane_state_t                 state;
   lane_state_t                 next;
+  lane_state_t                 next_issued;
 
   function automatic logic [LANE_INDEX_WIDTH-1:0] advance(input logic [LANE_INDEX_WIDTH-1:0] index);
     if (32'(index) == DEPTH - 1) begin
@@ -64,8 +68,9 @@ module orris_ic_lane_buffer
     return LANE_COUNT_WIDTH'(32'(entry) + DEPTH - 32'(head));
   endfunction
 
-  // Next state. A cycle can bring a new request, an answer, an issue and a rewind,
-  // and the rewind position is taken after this cycle's pop.
+  // Next state without this cycle's arrival and issue, and then with the issue. A
+  // cycle can bring a new request, an answer, an issue and a rewind, and the rewind
+  // position is taken after this cycle's pop.
   always_comb begin
     logic popped;
     popped = pop | answer;
@@ -73,8 +78,8 @@ module orris_ic_lane_buffer
     if (popped) begin
       next.head = advance(state.head);
     end
-    next.count = state.count + LANE_COUNT_WIDTH'(push) - LANE_COUNT_WIDTH'(popped);
-    next.issued = state.issued + LANE_COUNT_WIDTH'(issue) - LANE_COUNT_WIDTH'(popped);
+    next.count = state.count - LANE_COUNT_WIDTH'(popped);
+    next.issued = state.issued - LANE_COUNT_WIDTH'(popped);
     next.wait_mask = state.wait_mask & mshr_busy;
     if (answer) begin
       next.blocked = 1'b0;
@@ -85,6 +90,20 @@ module orris_ic_lane_buffer
       next.wait_mask = rewind_wait;
     end
   end
+
+  always_comb begin
+    next_issued = next;
+    if (!rewind) begin
+      next_issued.issued = next.issued + 1'b1;
+    end
+  end
+
+  function automatic lane_state_t arrive(input lane_state_t current);
+    lane_state_t grown;
+    grown = current;
+    grown.count = current.count + 1'b1;
+    return grown;
+  endfunction
 
   function automatic logic [LANE_INDEX_WIDTH-1:0] position(input lane_state_t current);
     logic [LANE_COUNT_WIDTH:0] sum;
@@ -112,35 +131,63 @@ module orris_ic_lane_buffer
     end
   end
 
-  // Domain of each entry after this cycle's arrival, against the coming slot's owner
-  logic [DEPTH-1:0] entry_match;
+  // Domain of each entry against the coming slot's owner, as stored and with this
+  // cycle's arrival
+  logic [DEPTH-1:0] stored_match;
+  logic [DEPTH-1:0] arriving_match;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (push && tail == LANE_INDEX_WIDTH'(entry)) begin
-        entry_match[entry] = push_domain == next_owner;
+      stored_match[entry] = entry_domain[entry] == next_owner;
+      if (tail == LANE_INDEX_WIDTH'(entry)) begin
+        arriving_match[entry] = push_domain == next_owner;
       end else begin
-        entry_match[entry] = entry_domain[entry] == next_owner;
+        arriving_match[entry] = stored_match[entry];
       end
     end
   end
+
+  // Slot view for the coming cycle, without and with the arrival
+  logic arrived;
+  logic eligible_stay;
+  logic eligible_arrive;
+  logic match_stay;
+  logic match_arrive;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
       state <= '0;
-      eligible <= 1'b0;
-      owner_match <= 1'b0;
+      arrived <= 1'b0;
+      eligible_stay <= 1'b0;
+      eligible_arrive <= 1'b0;
+      match_stay <= 1'b0;
+      match_arrive <= 1'b0;
       issue_entry <= '0;
     end else begin
       if (push) begin
         tail <= advance(tail);
       end
-      state <= next;
-      eligible <= ready_to_issue(next, mshr_busy);
-      owner_match <= entry_match[position(next)];
-      issue_entry <= position(next);
+      if (issue) begin
+        state <= push ? arrive(next_issued) : next_issued;
+        eligible_stay <= ready_to_issue(next_issued, mshr_busy);
+        eligible_arrive <= ready_to_issue(arrive(next_issued), mshr_busy);
+        match_stay <= stored_match[position(next_issued)];
+        match_arrive <= arriving_match[position(next_issued)];
+        issue_entry <= position(next_issued);
+      end else begin
+        state <= push ? arrive(next) : next;
+        eligible_stay <= ready_to_issue(next, mshr_busy);
+        eligible_arrive <= ready_to_issue(arrive(next), mshr_busy);
+        match_stay <= stored_match[position(next)];
+        match_arrive <= arriving_match[position(next)];
+        issue_entry <= position(next);
+      end
+      arrived <= push;
     end
   end
+
+  assign eligible = arrived ? eligible_arrive : eligible_stay;
+  assign owner_match = arrived ? match_arrive : match_stay;
 
 endmodule

@@ -1,9 +1,11 @@
 // Response queue of one lane, with clock-gated entries and output register.
-// A lookup response counts at cycle 7, where only the late commit moves the write
-// pointer, and its data is copied from the pipeline's response register into the
-// entry in the following cycle. A fill answer is written in the cycle it counts.
-// The top's take is registered, so it never reaches an entry in the cycle the
-// entry is written.
+// A lookup response is offered at cycle 7 and counts only if its data turned out
+// correctable, a flag that settles late in the cycle, so that flag reaches nothing
+// but the queued pulse register. The write pointer and the count follow the pulse a
+// cycle later. The offered data goes into the free entry in the following cycle
+// whether it counted or not, since an entry that did not count is written again by
+// the next response. A fill answer is written in the cycle it counts. The top's take
+// is registered, so it never reaches an entry in the cycle the entry is written.
 
 module orris_ic_lane_queue
   import orris_ic_pkg::*;
@@ -12,7 +14,8 @@ module orris_ic_lane_queue
   input  logic                    rst_n,
   input  logic                    test_mode,
 
-  input  logic                    commit_lookup,
+  input  logic                    offer_lookup,
+  input  logic                    lookup_good,
   input  logic [DATA_WIDTH-1:0]   lookup_data,
   input  logic [PARITY_WIDTH-1:0] lookup_parity,
   input  logic                    load_fill,
@@ -32,12 +35,12 @@ module orris_ic_lane_queue
 
   localparam int DEPTH = LANE_CREDITS;
 
-  logic                        commit;
   logic                        fill_pending;
   logic                        lookup_pending;
   logic [LANE_INDEX_WIDTH-1:0] lookup_entry;
   logic [LANE_INDEX_WIDTH-1:0] write_pointer;
   logic [LANE_INDEX_WIDTH-1:0] read_pointer;
+  logic [LANE_INDEX_WIDTH-1:0] pointer;
   logic [LANE_COUNT_WIDTH-1:0] count;
 
   logic [DATA_WIDTH-1:0]       entry_data [DEPTH];
@@ -52,7 +55,8 @@ module orris_ic_lane_queue
     return index + 1'b1;
   endfunction
 
-  assign commit = commit_lookup | commit_fill;
+  // Free entry, after the response counted in the last cycle
+  assign pointer = queued ? advance(write_pointer) : write_pointer;
 
   // Writes due in this cycle
   always_ff @(posedge clk) begin
@@ -62,8 +66,8 @@ module orris_ic_lane_queue
       lookup_entry <= '0;
     end else begin
       fill_pending <= load_fill;
-      lookup_pending <= commit_lookup;
-      lookup_entry <= write_pointer;
+      lookup_pending <= offer_lookup;
+      lookup_entry <= pointer;
     end
   end
 
@@ -76,7 +80,7 @@ module orris_ic_lane_queue
 
     orris_ic_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((fill_pending & (write_pointer == LANE_INDEX_WIDTH'(entry)))
+      .enable      ((fill_pending & (pointer == LANE_INDEX_WIDTH'(entry)))
                     | (lookup_pending & (lookup_entry == LANE_INDEX_WIDTH'(entry)))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
@@ -109,24 +113,18 @@ module orris_ic_lane_queue
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
     end else begin
-      if (commit) begin
-        write_pointer <= advance(write_pointer);
-      end
+      write_pointer <= pointer;
+      count <= count + LANE_COUNT_WIDTH'(queued) - LANE_COUNT_WIDTH'(take);
       if (take) begin
         read_pointer <= advance(read_pointer);
         rsp_error <= entry_error[read_pointer];
       end
-      if (commit && !take) begin
-        count <= count + 1'b1;
-      end else if (!commit && take) begin
-        count <= count - 1'b1;
-      end
-      queued <= commit;
+      queued <= (offer_lookup & lookup_good) | commit_fill;
       rsp_valid <= take;
     end
   end
 
-  assign empty = count == '0;
+  assign empty = (count == '0) & ~queued;
 
   // Output register
   orris_ic_clock_gate u_output_gate (

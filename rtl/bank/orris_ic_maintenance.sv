@@ -90,9 +90,12 @@ module orris_ic_maintenance
   logic                       scrub_tag_write;
   logic                       scrub_tag_invalid;
   logic                       scrub_row_write;
+  logic                       judge;
+  logic                       row_corrected;
+  logic                       row_uncorrectable;
 
   orris_ic_ecc_tag_encode u_fixed_encode (
-    .data  (tag_decoded),
+    .data  (tag_candidate[TAG_DATA_WIDTH-1:0]),
     .check (fixed_check)
   );
 
@@ -129,10 +132,6 @@ module orris_ic_maintenance
   assign collision = (state != IDLE) & write_valid & (|(write_way & target_way)) & (write_set == target_set);
 
   // Write-back choice, from the flags of the data read registered once
-  logic judge;
-  logic row_corrected;
-  logic row_uncorrectable;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       judge <= 1'b0;
@@ -161,11 +160,13 @@ module orris_ic_maintenance
       target_set <= set;
       target_row <= row;
     end
+    // A corrected tag gets its check bits at the decision, from the registered
+    // word, to keep the encoder off the decode path.
     if ((state == READ) && tag_valid) begin
       line_valid <= tag_decoded[TAG_WIDTH] & ~tag_uncorrectable;
       tag_fix <= tag_corrected;
       tag_bad <= tag_uncorrectable;
-      tag_candidate <= injecting ? (tag_raw ^ inject_mask[TAG_CODE_WIDTH-1:0]) : {fixed_check, tag_decoded};
+      tag_candidate <= injecting ? (tag_raw ^ inject_mask[TAG_CODE_WIDTH-1:0]) : {tag_raw[TAG_CODE_WIDTH-1:TAG_DATA_WIDTH], tag_decoded};
     end
     if ((state == READ) && data_valid && injecting) begin
       data <= data_raw ^ inject_mask;
@@ -179,6 +180,7 @@ module orris_ic_maintenance
         check_write <= kind == INJECT_KIND_CHECK;
       end else begin
         data <= data_fixed;
+        tag_candidate[TAG_CODE_WIDTH-1:TAG_DATA_WIDTH] <= fixed_check;
         tag_write <= scrub_tag_write;
         tag_invalid <= scrub_tag_invalid;
         data_write <= scrub_row_write;

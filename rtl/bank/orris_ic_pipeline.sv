@@ -1,10 +1,11 @@
 // Lookup pipeline of a bank, cycles 3 to 7. Every slot operation drives the tag
 // SRAMs in its slot cycle and the data and check SRAMs DATA_OFFSET cycles later, so
 // two operations never meet on one SRAM. A lookup that misses or waits at cycle 5
-// cancels the younger lookups of its lane, and one that finds uncorrectable data
-// cancels, a cycle after its read, every younger lookup of its lane and every lookup
-// of its set, which the lane buffers then replay in order. Only the queue commit
-// waits for the late uncorrectable flag within cycle 7.
+// registers that outcome and cancels, in cycle 6, the younger lookups of its lane.
+// One that finds uncorrectable data cancels, a cycle after its read, every younger
+// lookup of its lane and every lookup of its set. The lane buffers then replay the
+// cancelled lookups in order. Only the queue commit waits for the late
+// uncorrectable flag within cycle 7.
 
 module orris_ic_pipeline
   import orris_ic_pkg::*;
@@ -81,7 +82,8 @@ module orris_ic_pipeline
   output logic                              maint_data_uncorrectable,
 
   // Responses
-  output logic [LANES-1:0]                  queue_commit,
+  output logic [LANES-1:0]                  queue_offer,
+  output logic                              queue_good,
   output logic [DATA_WIDTH-1:0]             response_data,
   output logic [PARITY_WIDTH-1:0]           response_parity,
 
@@ -171,14 +173,16 @@ module orris_ic_pipeline
     end
   end
 
+  // The set, which is the tag SRAM address, is an AND-OR of the users' registered
+  // sets under their one-hot grants, so that it is only a few gates behind the grant.
   always_comb begin
     op3.entry = entry3;
     op3.tag = addr3[LANE_ADDR_WIDTH-1 -: TAG_WIDTH];
     op3.domain = domain3;
+    op3.set = addr3[SET_WIDTH:1] | (fill_set & {SET_WIDTH{grant_fill}}) | (maint_set & {SET_WIDTH{grant_maint}});
     if (lookup3) begin
       op3.kind = OP_LOOKUP;
       op3.lane = lane3;
-      op3.set = addr3[SET_WIDTH:1];
       op3.row = addr3[0];
       op3.way = '0;
       op3.data_write = 1'b0;
@@ -186,7 +190,6 @@ module orris_ic_pipeline
     end else if (grant_fill) begin
       op3.kind = fill_kind;
       op3.lane = fill_lane;
-      op3.set = fill_set;
       op3.row = fill_kind == OP_FILL_ROW;
       op3.way = fill_way;
       op3.data_write = fill_kind != OP_FILL_VALIDATE;
@@ -194,7 +197,6 @@ module orris_ic_pipeline
     end else begin
       op3.kind = maint_write ? OP_MAINT_WRITE : OP_MAINT_READ;
       op3.lane = '0;
-      op3.set = maint_set;
       op3.row = maint_row;
       op3.way = maint_way;
       op3.data_write = maint_write & maint_data_write;
@@ -217,7 +219,8 @@ module orris_ic_pipeline
 
   // Cancellation. An uncorrectable hit acts from a flop a cycle after its read,
   // here called cycle 8, and cancels the lookups then in cycles 3 to 7 of its lane
-  // and of its set. A cycle-5 miss or wait cancels the younger lookups of its lane.
+  // and of its set. A cycle-5 miss or wait acts from flops in cycle 6 and cancels
+  // the younger lookups of its lane then in cycles 3 to 5.
 
   logic                  lookup4;
   logic                  lookup5;
@@ -231,7 +234,10 @@ module orris_ic_pipeline
   logic                  stage5_wait;
   logic                  stage5_miss;
   logic [LANES-1:0]      stage5_wait_mask;
-  logic [LANES-1:0]      stage5_event;
+  logic                  event6;
+  logic                  event6_miss;
+  logic [LANES-1:0]      event6_wait_mask;
+  logic [LANES-1:0]      stage6_event;
   logic [LANES-1:0]      same_lane8;
   logic [LANES-1:0]      same_set3;
   logic [LANES-1:0]      same_set4;
@@ -246,7 +252,7 @@ module orris_ic_pipeline
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      stage5_event[lane] = (stage5_wait | stage5_miss) & (op5.lane == LANE_WIDTH'(lane));
+      stage6_event[lane] = event6 & (op6.lane == LANE_WIDTH'(lane));
       same_lane8[lane] = bad8 & (op8.lane == LANE_WIDTH'(lane));
       same_set3[lane] = bad8 & lookup3 & (op3.lane == LANE_WIDTH'(lane)) & (op3.set == op8.set);
       same_set4[lane] = bad8 & lookup4 & (op4.lane == LANE_WIDTH'(lane)) & (op4.set == op8.set);
@@ -258,8 +264,8 @@ module orris_ic_pipeline
 
   assign kill7 = same_lane8 | same_set7;
   assign kill6 = kill7 | same_set6;
-  assign kill5 = kill6 | same_set5;
-  assign kill4 = kill5 | stage5_event | same_set4;
+  assign kill5 = kill6 | stage6_event | same_set5;
+  assign kill4 = kill5 | same_set4;
   assign kill3 = kill4 | same_set3;
 
   assign lane_issue = grant_lane & ~kill3;
@@ -279,12 +285,12 @@ module orris_ic_pipeline
         lane_rewind_entry[lane*LANE_INDEX_WIDTH +: LANE_INDEX_WIDTH] = op7.entry;
       end else if (same_set6[lane]) begin
         lane_rewind_entry[lane*LANE_INDEX_WIDTH +: LANE_INDEX_WIDTH] = op6.entry;
+      end else if (stage6_event[lane]) begin
+        lane_rewind_entry[lane*LANE_INDEX_WIDTH +: LANE_INDEX_WIDTH] = op6.entry;
+        lane_rewind_blocked[lane] = event6_miss;
+        lane_rewind_wait[lane*LANES +: LANES] = event6_wait_mask;
       end else if (same_set5[lane]) begin
         lane_rewind_entry[lane*LANE_INDEX_WIDTH +: LANE_INDEX_WIDTH] = op5.entry;
-      end else if (stage5_event[lane]) begin
-        lane_rewind_entry[lane*LANE_INDEX_WIDTH +: LANE_INDEX_WIDTH] = op5.entry;
-        lane_rewind_blocked[lane] = stage5_miss;
-        lane_rewind_wait[lane*LANES +: LANES] = stage5_wait_mask;
       end else if (!same_set4[lane]) begin
         lane_rewind[lane] = 1'b0;
       end
@@ -413,21 +419,53 @@ module orris_ic_pipeline
   assign fill_retire = valid5 & (op5.kind == OP_FILL_VALIDATE);
   assign fill_retire_lane = op5.lane;
 
+  // The miss or wait of a lookup that is itself being cancelled is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid6 <= 1'b0;
       hit6 <= 1'b0;
       miss6 <= 1'b0;
+      event6 <= 1'b0;
+      event6_miss <= 1'b0;
+      event6_wait_mask <= '0;
       op6 <= '0;
     end else begin
       valid6 <= valid5 & ~(lookup5 & (stage5_wait | kill5[op5.lane]));
       hit6 <= lookup5 & ~(|line_busy5) & any_hit5;
       miss6 <= stage5_miss;
+      event6 <= (stage5_wait | stage5_miss) & ~kill5[op5.lane];
+      event6_miss <= stage5_miss;
+      event6_wait_mask <= stage5_wait_mask;
       op6 <= op5;
       if (op5.kind == OP_LOOKUP) begin
         op6.way <= hit5;
       end
     end
+  end
+
+  // Check bits of a row to be written, encoded in cycle 5 and registered. The fill
+  // buffer and the scrubber's word hold still until their write has passed cycle 6.
+  logic [DATA_WIDTH-1:0]       write_row5;
+  logic [CHECK_CODE_WIDTH-1:0] write_check5;
+  logic [CHECK_CODE_WIDTH-1:0] write_check6;
+
+  always_comb begin
+    if (op5.kind == OP_FILL_INVALIDATE || op5.kind == OP_FILL_ROW) begin
+      write_row5 = op5.row ? fill_row1 : fill_row0;
+    end else begin
+      write_row5 = maint_data;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_encode
+    orris_ic_ecc_data_encode u_encode (
+      .data  (write_row5[half*HALF_WIDTH +: HALF_WIDTH]),
+      .check (write_check5[half*DATA_CHECK_WIDTH +: DATA_CHECK_WIDTH])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    write_check6 <= write_check5;
   end
 
   // Cycle 6 data and check SRAMs of one way
@@ -436,7 +474,6 @@ module orris_ic_pipeline
   logic                          data_write6;
   logic                          check_write6;
   logic [DATA_WIDTH-1:0]         write_row6;
-  logic [CHECK_CODE_WIDTH-1:0]   write_check6;
 
   assign lookup6 = valid6 & (op6.kind == OP_LOOKUP);
   assign data_read6 = (lookup6 & hit6) | (valid6 & (op6.kind == OP_MAINT_READ));
@@ -458,13 +495,6 @@ module orris_ic_pipeline
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_encode
-    orris_ic_ecc_data_encode u_encode (
-      .data  (write_row6[half*HALF_WIDTH +: HALF_WIDTH]),
-      .check (write_check6[half*DATA_CHECK_WIDTH +: DATA_CHECK_WIDTH])
-    );
-  end
-
   // An injected check word goes in as it is, without a data write
   assign data_wd = write_row6;
   assign check_wd = op6.data_write ? CHECK_SRAM_WIDTH'(write_check6) : maint_check;
@@ -483,12 +513,10 @@ module orris_ic_pipeline
     end
   end
 
-  // Cycle 7 correction
+  // Cycle 7 check, and the correction on the way out in cycle 8
 
   logic                    read7;
-  logic                    response_clk;
   logic                    hit_valid7;
-  logic [DATA_WIDTH-1:0]   data7;
   logic                    corrected7;
   logic                    uncorrectable7;
 
@@ -500,32 +528,24 @@ module orris_ic_pipeline
     end
   end
 
+  // The corrected word and its byte parity are formed in cycle 8 on the way into a
+  // lane queue entry, before any take can reach it.
   orris_ic_data_correct #(
     .WAYS (WAYS)
   ) u_data_correct (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .way_next      (op6.way),
+    .read          (read7),
     .data_rd       (data_rd),
     .check_rd      (check_rd),
-    .way           (op7.way),
     .raw_data      (maint_data_raw),
     .raw_check     (maint_check_raw),
-    .data          (data7),
     .corrected     (corrected7),
-    .uncorrectable (uncorrectable7)
+    .uncorrectable (uncorrectable7),
+    .data          (response_data)
   );
-
-  // The corrected word ends the critical path in this one register, which is
-  // clock-gated by the read. Its byte parity is formed in the next cycle on the way
-  // into a lane queue entry, before any take can reach it.
-  orris_ic_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (read7),
-    .test_enable (test_mode),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    response_data <= data7;
-  end
 
   always_comb begin
     for (int index = 0; index < PARITY_WIDTH; index++) begin
@@ -536,27 +556,34 @@ module orris_ic_pipeline
   assign lookup7 = valid7 & (op7.kind == OP_LOOKUP);
   assign hit_valid7 = lookup7 & hit7 & ~kill7[op7.lane];
 
+  // The uncorrectable flag is the last signal of the cycle, so it goes to the
+  // queues apart from the offer and is the last gate before their registers.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_commit[lane] = hit_valid7 & ~uncorrectable7 & (op7.lane == LANE_WIDTH'(lane));
+      queue_offer[lane] = hit_valid7 & (op7.lane == LANE_WIDTH'(lane));
     end
   end
 
+  assign queue_good = ~uncorrectable7;
+
   // Cycle 8 bookkeeping from flops
   logic [LANES-1:0] committed8;
+  logic             corrected8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid8 <= 1'b0;
       bad8 <= 1'b0;
+      corrected8 <= 1'b0;
       miss8 <= 1'b0;
       committed8 <= '0;
       op8 <= '0;
     end else begin
       valid8 <= lookup7 & ~kill7[op7.lane];
       bad8 <= hit_valid7 & uncorrectable7;
+      corrected8 <= hit_valid7 & corrected7;
       miss8 <= miss7;
-      committed8 <= queue_commit;
+      committed8 <= queue_offer & {LANES{queue_good}};
       op8 <= op7;
     end
   end
@@ -586,10 +613,15 @@ module orris_ic_pipeline
     end
   end
 
-  // Lookup ECC reports, from any way's tag at cycle 5 and the hit row at cycle 7
-  assign ecc_corrected = (lookup5 & (|corrected5)) | (hit_valid7 & corrected7);
-  assign ecc_uncorrectable = (lookup5 & (|uncorrectable5)) | bad8;
+  // Lookup ECC reports, from any way's tag at cycle 5 and the hit row's flags
+  // registered at cycle 8. A lookup behind a cycle-6 miss or wait of its lane is
+  // left out, as it is cancelled and reads its tags again.
+  logic report5;
 
-  assign busy = valid4 | valid5 | valid6 | valid7 | valid8;
+  assign report5 = lookup5 & ~stage6_event[op5.lane];
+  assign ecc_corrected = (report5 & (|corrected5)) | corrected8;
+  assign ecc_uncorrectable = (report5 & (|uncorrectable5)) | bad8;
+
+  assign busy = valid4 | valid5 | valid6 | event6 | valid7 | valid8;
 
 endmodule

@@ -23,25 +23,26 @@ module orris_ic_scrubber
 
   logic [SCRUB_INTERVAL_WIDTH-1:0] rotations;
   logic [WAY_WIDTH-1:0]            way_index;
+  logic                            last;
 
-  // Interval
+  // Interval. The count includes the rotation now ending and restarts at 1 with
+  // every interval write. It never passes the interval, so an equality ends it,
+  // which is much shorter than a comparison of magnitudes.
+  assign last = rotations == interval;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotations <= '0;
+      rotations <= SCRUB_INTERVAL_WIDTH'(1);
       due <= 1'b0;
     end else begin
       if (interval_write) begin
-        rotations <= '0;
+        rotations <= SCRUB_INTERVAL_WIDTH'(1);
       end else if (rotation && interval != '0) begin
-        if (rotations + 1'b1 >= interval) begin
-          rotations <= '0;
-        end else begin
-          rotations <= rotations + 1'b1;
-        end
+        rotations <= last ? SCRUB_INTERVAL_WIDTH'(1) : rotations + 1'b1;
       end
       if (interval == '0) begin
         due <= 1'b0;
-      end else if (rotation && rotations + 1'b1 >= interval) begin
+      end else if (rotation && last) begin
         due <= 1'b1;
       end else if (step) begin
         due <= 1'b0;

@@ -2,7 +2,9 @@
 // cycles, with slot 0 for the scrubber, slots 5, 10 and 15 for the fill unit and a
 // domain in each other slot. The owner of a slot goes first, and an idle slot goes
 // to any waiting lane and then to the fill unit. The coming slot's owner is sent to
-// the lane buffers a cycle ahead, so the grant is a short function of registers.
+// the lane buffers a cycle ahead, and each round-robin pointer is kept as the mask
+// of lanes after the last one granted, so the grant is a short function of
+// registers.
 
 module orris_ic_slot_arbiter
   import orris_ic_pkg::*;
@@ -35,9 +37,9 @@ module orris_ic_slot_arbiter
   logic [2*SLOTS-1:0]      pending_table;
   logic                    pending_valid;
 
-  logic [LANE_WIDTH-1:0]   owner_last [DOMAINS];
-  logic [LANE_WIDTH-1:0]   owner_pointer;
-  logic [LANE_WIDTH-1:0]   any_last;
+  logic [LANES-1:0]        owner_last [DOMAINS];
+  logic [LANES-1:0]        owner_after;
+  logic [LANES-1:0]        any_after;
 
   logic [LANES-1:0]        owner_request;
   logic [LANES-1:0]        owner_pick;
@@ -47,33 +49,36 @@ module orris_ic_slot_arbiter
   logic                    use_owner;
   logic                    use_any;
 
-  // First requester after the last one granted, in lane order
-  function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
-                                                   input logic [LANE_WIDTH-1:0] last);
+  // Lowest requesting lane
+  function automatic logic [LANES-1:0] first(input logic [LANES-1:0] request);
     logic [LANES-1:0] pick;
     logic             found;
     pick = '0;
     found = 1'b0;
-    for (int step = 1; step <= LANES; step++) begin
-      logic [LANE_WIDTH-1:0] lane;
-      lane = last + LANE_WIDTH'(step);
-      if (!found && request[lane]) begin
-        pick[lane] = 1'b1;
-        found = 1'b1;
-      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick[lane] = request[lane] & ~found;
+      found = found | request[lane];
     end
     return pick;
   endfunction
 
-  function automatic logic [LANE_WIDTH-1:0] lane_index(input logic [LANES-1:0] onehot);
-    logic [LANE_WIDTH-1:0] index;
-    index = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (onehot[lane]) begin
-        index = index | LANE_WIDTH'(lane);
-      end
+  // First requester after the last one granted, in lane order, wrapping around
+  function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
+                                                   input logic [LANES-1:0] after);
+    if (|(request & after)) begin
+      return first(request & after);
     end
-    return index;
+    return first(request);
+  endfunction
+
+  // Lanes above a granted one
+  function automatic logic [LANES-1:0] above(input logic [LANES-1:0] onehot);
+    logic [LANES-1:0] mask;
+    mask[0] = 1'b0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      mask[lane] = mask[lane-1] | onehot[lane-1];
+    end
+    return mask;
   endfunction
 
   // Slot counter and the coming slot's owner
@@ -121,8 +126,8 @@ module orris_ic_slot_arbiter
   // Requests
   assign owner_request = lane_eligible & lane_owner_match;
 
-  assign owner_pick = round_robin(owner_request, owner_pointer);
-  assign any_pick = round_robin(lane_eligible, any_last);
+  assign owner_pick = round_robin(owner_request, owner_after);
+  assign any_pick = round_robin(lane_eligible, any_after);
   assign owner_waiting = |owner_request;
   assign lane_waiting = |lane_eligible;
 
@@ -150,26 +155,26 @@ module orris_ic_slot_arbiter
 
   assign grant_lane = (use_owner ? owner_pick : '0) | (use_any ? any_pick : '0);
 
-  // Round-robin state
+  // Round-robin state, which starts as if lane LANES-1 had been granted last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int domain = 0; domain < DOMAINS; domain++) begin
-        owner_last[domain] <= LANE_WIDTH'(LANES - 1);
+        owner_last[domain] <= '0;
       end
-      owner_pointer <= LANE_WIDTH'(LANES - 1);
-      any_last <= LANE_WIDTH'(LANES - 1);
+      owner_after <= '0;
+      any_after <= '0;
     end else begin
       if (use_owner) begin
-        owner_last[slot_owner] <= lane_index(owner_pick);
+        owner_last[slot_owner] <= above(owner_pick);
       end
-      // Pointer of the coming slot's owner, ready before its slot
+      // Mask of the coming slot's owner, ready before its slot
       if (use_owner && slot_owner == next_owner) begin
-        owner_pointer <= lane_index(owner_pick);
+        owner_after <= above(owner_pick);
       end else begin
-        owner_pointer <= owner_last[next_owner];
+        owner_after <= owner_last[next_owner];
       end
       if (use_any) begin
-        any_last <= lane_index(any_pick);
+        any_after <= above(any_pick);
       end
     end
   end

@@ -25,6 +25,7 @@ module orris_ic_ecc_tag_decode (
   logic [6:0]  check;
   logic [6:0]  syndrome;
   logic [26:0] flip;
+  logic        parity;
 
   assign payload = word[26:0];
   assign check = word[33:27];
@@ -48,9 +49,12 @@ module orris_ic_ecc_tag_decode (
   assign data = payload ^ flip;
 
   // Every column has odd weight, so one flip leaves an odd syndrome and two
-  // leave an even one. We judge by syndrome parity alone to keep the flags
-  // off the decode. Three or more flips may then be reported as corrected.
-  assign corrected = ^syndrome;
-  assign uncorrectable = (|syndrome) & ~corrected;
+  // leave an even one. Three or more flips may then be reported as corrected.
+  // The syndrome's parity is taken as the parity of the whole received word,
+  // which is equal for this code, so that its tree runs beside the syndrome
+  // trees and the uncorrectable flag is only one gate behind them.
+  assign parity = ^word;
+  assign corrected = parity;
+  assign uncorrectable = (|syndrome) & ~parity;
 
 endmodule
