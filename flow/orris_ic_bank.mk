@@ -1,0 +1,107 @@
+# Bank partition flow, included by the top Makefile and run from the repository root
+
+# A fresh checkout gives every file a new date, so stages follow content instead. Each
+# stage keeps a hash of its inputs and settings, rewritten only when it changes, and
+# is rebuilt when that hash file or the previous stage's output is newer than its own.
+
+BANK_BUILD := build/orris_ic_bank
+BANK_THREADS := 8
+BANK_VT := LVT RVT
+
+BANK_RTL := rtl/orris_ic_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+            $(sort $(wildcard rtl/bank/*.sv)) rtl/orris_ic_bank.sv
+BANK_SDC := $(wildcard constraints/orris_ic_bank/*.sdc)
+BANK_SETTINGS := $(wildcard flow/orris_ic_bank/*.tcl)
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4
+# is barred because it has no scan twin; synthesis then maps to DFFHQN flops.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_ORFS_WORK := $(abspath $(BANK_BUILD)/synth)
+BANK_ORFS_NETLIST := $(BANK_ORFS_WORK)/results/asap7/orris_ic_bank/base/1_2_yosys.v
+BANK_TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
+
+BANK_ENV := FLOW_DESIGN=orris_ic_bank FLOW_DESIGN_DIR=flow/orris_ic_bank FLOW_COMMON_DIR=flow/common \
+            FLOW_BUILD_DIR=$(BANK_BUILD) FLOW_THREADS=$(BANK_THREADS) FLOW_VT="$(BANK_VT)" \
+            FLOW_NETLIST=$(BANK_BUILD)/1_synth.v FLOW_SDC=constraints/orris_ic_bank/flow.sdc \
+            FLOW_DONT_USE="$(BANK_DONT_USE)"
+BANK_OPENROAD := openroad -no_init -exit -threads $(BANK_THREADS)
+
+# stage stamps
+# $(1) stage, $(2) input files, $(3) settings that are not in a file
+define bank_stamp
+$(BANK_BUILD)/$(1).hash: bank-always
+	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(1) stage, $(2) script, $(3) further environment
+define bank_run
+	@echo "$(1): running"
+	@start=$$(date +%s); \
+	if ! $(BANK_ENV) $(3) $(BANK_OPENROAD) $(2) > $(BANK_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -30 $(BANK_BUILD)/logs/$(1).log; echo "$(1): FAILED, see $(BANK_BUILD)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+BANK_COMMON := flow/common/load.tcl $(BANK_SETTINGS) $(BANK_SDC)
+
+$(eval $(call bank_stamp,1_synth,$(BANK_RTL) flow/orris_ic_bank/config.mk,$(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,2_floorplan,$(BANK_COMMON) flow/common/floorplan.tcl flow/common/macro_place.tcl flow/common/pins.tcl flow/common/tapcell.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,3_grid,$(BANK_COMMON) flow/common/pdn.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,4_place_global,$(BANK_COMMON) flow/common/global_place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,5_repair,$(BANK_COMMON) flow/common/repair.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,6_place,$(BANK_COMMON) flow/common/detail_place.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,6_place_report,$(BANK_COMMON) flow/common/report_timing.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,views,$(BANK_COMMON) flow/common/write_views.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+
+# synthesis by ORFS
+$(BANK_BUILD)/1_synth.v: $(BANK_BUILD)/1_synth.hash
+	@echo "1_synth: running"
+	@rm -rf $(BANK_ORFS_WORK)
+	@start=$$(date +%s); \
+	if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp make -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/orris_ic_bank/config.mk) WORK_HOME=$(BANK_ORFS_WORK) \
+	    NUM_CORES=$(BANK_THREADS) ASAP7_USE_VT="$(BANK_VT)" DONT_USE_CELLS="$(BANK_DONT_USE)" \
+	    VERILOG_FILES="$(abspath $(BANK_RTL))" $(BANK_ORFS_NETLIST) > $(BANK_BUILD)/logs/1_synth.log 2>&1; then \
+	  tail -30 $(BANK_BUILD)/logs/1_synth.log; echo "1_synth: FAILED, see $(BANK_BUILD)/logs/1_synth.log"; exit 1; fi; \
+	echo "1_synth: done in $$(( $$(date +%s) - start )) s"
+	@cp $(BANK_ORFS_WORK)/reports/asap7/orris_ic_bank/base/synth_stat.txt $(BANK_BUILD)/reports/1_synth_stat.txt
+	@cp $(BANK_ORFS_NETLIST) $@
+
+# our own stages
+$(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/2_floorplan.hash $(BANK_BUILD)/1_synth.v
+	$(call bank_run,2_floorplan,flow/common/floorplan.tcl)
+
+$(BANK_BUILD)/3_grid.odb: $(BANK_BUILD)/3_grid.hash $(BANK_BUILD)/2_floorplan.odb
+	$(call bank_run,3_grid,flow/common/pdn.tcl)
+
+$(BANK_BUILD)/4_place_global.odb: $(BANK_BUILD)/4_place_global.hash $(BANK_BUILD)/3_grid.odb
+	$(call bank_run,4_place_global,flow/common/global_place.tcl)
+
+$(BANK_BUILD)/5_repair.odb: $(BANK_BUILD)/5_repair.hash $(BANK_BUILD)/4_place_global.odb
+	$(call bank_run,5_repair,flow/common/repair.tcl)
+
+$(BANK_BUILD)/6_place.odb: $(BANK_BUILD)/6_place.hash $(BANK_BUILD)/5_repair.odb
+	$(call bank_run,6_place,flow/common/detail_place.tcl)
+
+# reports and checks on the placed database
+$(BANK_BUILD)/reports/6_place_summary.txt: $(BANK_BUILD)/6_place_report.hash $(BANK_BUILD)/6_place.odb
+	$(call bank_run,6_place_report,flow/common/report_timing.tcl,FLOW_REPORT_STAGE=6_place FLOW_REPORT_SDC=constraints/orris_ic_bank/func.sdc)
+	@cat $@
+
+# views for the top: abstract and one Liberty file per corner
+$(BANK_BUILD)/views/orris_ic_bank.lef: $(BANK_BUILD)/views.hash $(BANK_BUILD)/6_place.odb
+	@mkdir -p $(BANK_BUILD)/views
+	$(call bank_run,views_slow,flow/common/write_views.tcl,FLOW_VIEW_CORNER=slow)
+	$(call bank_run,views_fast,flow/common/write_views.tcl,FLOW_VIEW_CORNER=fast)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-always
+bank-synth: $(BANK_BUILD)/1_synth.v
+bank-floorplan: $(BANK_BUILD)/3_grid.odb
+bank-place: $(BANK_BUILD)/reports/6_place_summary.txt
+	$(call bank_run,check_floorplan,scripts/check_floorplan.tcl,FLOW_CHECK_STAGE=6_place)
+	@grep -E '^(PASS|FAIL)' $(BANK_BUILD)/logs/check_floorplan.log
+bank-views: $(BANK_BUILD)/views/orris_ic_bank.lef
+bank-always:
