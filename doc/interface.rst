@@ -316,9 +316,11 @@ correct outcomes. Requests accepted later see the new one.
        table. The loaded latency bound is not promised for a request whose
        wait spans the switch.
    * - ``SCRUB_INTERVAL``
-     - a step already read finishes its write-back. The next step comes at
-       most the new number of rotations after the packet is applied, and 0
-       starts no new step.
+     - a step already read finishes its write-back. Every write restarts
+       the count of rotations, so the next step comes exactly the new number
+       of rotations after the last write is applied, and 0 starts no new
+       step. Software that writes the register more often than its own
+       interval therefore holds the scrubber off.
    * - ``INJECT``
      - the status becomes busy (or a rejection code) when the packet is
        applied, the read happens in the next slot 0 and the write-back in the
@@ -411,6 +413,11 @@ When ``rst_n`` falls, the ports stop taking transfers within four clk cycles,
 and a testbench must not count on a transfer in those cycles. Whatever is
 accepted there is lost with everything else in flight. A miss that is being
 presented is withdrawn without ``l2_miss_ready``.
+
+The whole clk domain resets on any low level of ``rst_n`` that the
+synchronizer samples at a rising edge of ``clk``, so in simulation a pulse
+that spans one rising edge is enough. The integration notes still ask for four
+cycles, because a pulse that short can be lost to metastability in silicon.
 
 Bank ports
 ==========

@@ -16,6 +16,7 @@ package orris_ic_model;
   localparam int LOADED_HIT_LIMIT = 28;
   localparam int LOCKSTEP_DELAY = 2;
   localparam int TAG_SWEEP_CYCLES = 32;
+  localparam int MARCH_CYCLES = 2 * 640;
   localparam int BIST_CYCLE_LIMIT = 19999;
   localparam real FETCH_RATE_LIMIT = 3.5;
 

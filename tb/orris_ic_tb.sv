@@ -10,12 +10,16 @@ module orris_ic_tb;
 
   // Bench limits
   localparam int RESET_GRACE = 8;
+  localparam int RESET_PORT_DELAY = 4;
   localparam int REQUEST_TIMEOUT = 8000;
   localparam int RUN_CYCLE_LIMIT = 60000;
   localparam real RUN_TIME_LIMIT_NS = 100000.0;
   localparam int BIST_SETTLE = 64;
   localparam int FILL_WAIT_LIMIT = 100;
   localparam int WINDOW_CYCLES = 2048;
+  localparam int NEIGHBOUR_INTERVAL = 2;
+  localparam int NEIGHBOUR_GAP_LIMIT = 4 * NEIGHBOUR_INTERVAL * 16;
+  localparam int NEIGHBOUR_WAIT_LIMIT = 256 * NEIGHBOUR_INTERVAL * 16 + 1024;
   localparam logic [25:0] FRESH_TAG_BASE = 26'h200_0000;
 
   // DUT ports
@@ -143,6 +147,9 @@ module orris_ic_tb;
   bit checking;
   bit in_reset;
   int reset_low;
+  bit resetting;
+  int reset_age;
+  longint reset_fall_cycle;
   longint release_cycle;
   bit awaiting_ready;
   bit ecc_allowed;
@@ -157,6 +164,7 @@ module orris_ic_tb;
   int fill_wait;
   int fill_wait_max;
   int pair_responses[PAIRS];
+  longint response_cycle[PAIRS];
 
   // Latency windows
   bit measure_idle;
@@ -292,6 +300,7 @@ module orris_ic_tb;
           end
           response_total++;
           pair_responses[p]++;
+          response_cycle[p] = cycle;
           if (request != null && hit && measure_idle) begin
             idle_count++;
             if (latency > idle_max) begin
@@ -309,7 +318,7 @@ module orris_ic_tb;
       end
 
       // Miss port, held until taken and owned by a waiting request
-      if (reset_low > 0) begin
+      if (resetting) begin
         miss_held = 0;
       end
       if (miss_held && !(l2_miss_valid && l2_miss_addr == held_miss_addr && l2_miss_id == held_miss_id)) begin
@@ -329,7 +338,7 @@ module orris_ic_tb;
 
       // Lockstep flags, two cycles after the copies differ
       expected_pulses = model.lockstep_expected(cycle);
-      if (reset_low == 0 && sm_lockstep_error != expected_pulses) begin
+      if (!resetting && sm_lockstep_error != expected_pulses) begin
         fail($sformatf("sm_lockstep_error %04b, expected %04b", sm_lockstep_error, expected_pulses));
       end
       lockstep_pulses += $countones(sm_lockstep_error);
@@ -354,13 +363,16 @@ module orris_ic_tb;
       end
 
       // Ports stay closed until the tag sweep can have ended
-      if (awaiting_ready && rst_n) begin
+      if (awaiting_ready && rst_n && cycle > reset_fall_cycle + longint'(RESET_PORT_DELAY)) begin
         if (core_req_ready != 0 || l2_fill_ready) begin
           if (cycle - release_cycle < longint'(TAG_SWEEP_CYCLES)) begin
             fail($sformatf("ports open %0d cycles after rst_n release, before a tag sweep could end (core_req_ready %04b, l2_fill_ready %0b)",
                            cycle - release_cycle, core_req_ready, l2_fill_ready));
           end
           awaiting_ready = 0;
+        end else if (l2_miss_valid || core_rsp_valid != 0) begin
+          fail($sformatf("l2_miss_valid %0b core_rsp_valid %04b after rst_n, before the ports opened", l2_miss_valid,
+                         core_rsp_valid));
         end
       end
 
@@ -384,25 +396,33 @@ module orris_ic_tb;
       fill_wait = 0;
     end
 
-    // Reset bookkeeping
-    if (!rst_n) begin
-      reset_low++;
-      if (reset_low == 1) begin
-        l2.reset();
-      end
-      if (reset_low == RESET_GRACE) begin
+    // Reset bookkeeping. A pulse shorter than the grace resets the clk domain all the same, so what was in
+    // flight is forgotten at the same point after the fall, whatever rst_n does by then.
+    if (!rst_n && !resetting) begin
+      resetting = 1;
+      reset_age = 0;
+      reset_fall_cycle = cycle;
+      l2.reset();
+    end
+    if (resetting) begin
+      reset_age++;
+      if (reset_age == RESET_GRACE) begin
         model.reset_clk(cycle);
         for (int p = 0; p < PAIRS; p++) begin
           pending[p].delete();
         end
+        l2.reset();
         checking = 1;
-        in_reset = 1;
+        in_reset = !rst_n;
         miss_held = 0;
       end
-    end else if (reset_low > 0) begin
-      if (reset_low < RESET_GRACE) begin
-        fail("rst_n pulse shorter than the bench's reset grace");
+      if (rst_n && reset_age >= RESET_GRACE) begin
+        resetting = 0;
       end
+    end
+    if (!rst_n) begin
+      reset_low++;
+    end else if (reset_low > 0) begin
       reset_low = 0;
       in_reset = 0;
       release_cycle = cycle;
@@ -415,7 +435,7 @@ module orris_ic_tb;
     l2_fill_config <= 1'b0;
     l2_fill_error <= 1'b0;
     l2_miss_ready <= 1'b0;
-    if (rst_n && checking) begin
+    if (rst_n && checking && !resetting) begin
       beat = l2.step(cycle, fill_taken);
       if (beat != null) begin
         l2_fill_valid <= 1'b1;
@@ -433,7 +453,7 @@ module orris_ic_tb;
       valid_a = 0;
       address_a = core_req_addr[80*p +: 40];
       domain_a = core_req_domain[4*p +: 2];
-      if (rst_n && checking && !request_hold) begin
+      if (rst_n && checking && !resetting && !request_hold) begin
         stream_top_up(p);
         if (pending[p].size() > 0) begin
           valid_a = 1;
@@ -637,6 +657,72 @@ module orris_ic_tb;
              done_cycle - start_cycle);
   endtask
 
+  // BIST behind drains that owed fills hold up. Every bank in the other half from first_bank has one miss
+  // whose fill the L2 holds back. The pair that owns it then hits in bank first_bank + k, and that response
+  // waits in the lane queue until the miss is answered, which holds up the drain there. After the start each
+  // pair puts a cached line of bank first_bank + p at the head of its skid, with one more behind it. No bank
+  // takes them before its drain, March C- and sweep are over, so the heads are answered no earlier than that,
+  // and as misses.
+  task automatic held_drain_run(input int first_bank, input logic [39:0] cached[$]);
+    logic [STATUS_BITS-1:0] status;
+    longint start_cycle;
+    longint done_cycle;
+    longint update_cycle;
+    longint fills_released;
+    int responses_before[PAIRS];
+    int bank;
+    int owner;
+    int waited;
+    for (int p = 0; p < PAIRS; p++) begin
+      responses_before[p] = pair_responses[p];
+    end
+    l2.hold_all = 1;
+    for (int k = 0; k < PAIRS; k++) begin
+      bank = (first_bank + k) % BANKS;
+      owner = (bank + 2) % PAIRS;
+      fetch(owner, fresh_address((bank + PAIRS) % BANKS, 9, 1'b0), 0);
+      fetch(owner, cached[bank], 1);
+    end
+    waited = 0;
+    while (l2.waiting.size() < PAIRS) begin
+      step_cycles(1);
+      waited++;
+      if (waited > 400) begin
+        fail("held misses never reached the L2");
+        step_cycles(1);
+      end
+    end
+    step_cycles(40);
+
+    start_bist(start_cycle);
+    while (cycle < start_cycle + longint'(BIST_SETTLE) + 16) begin
+      step_cycles(1);
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      fetch(p, cached[(first_bank + p) % BANKS], 1);
+      fetch(p, cached[(first_bank + p + PAIRS) % BANKS], 1);
+    end
+    step_cycles(40);
+    fills_released = cycle;
+    l2.hold_all = 0;
+
+    while (cycle < fills_released + longint'(MARCH_CYCLES + TAG_SWEEP_CYCLES)) begin
+      step_cycles(1);
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      if (pair_responses[p] - responses_before[p] != 2) begin
+        fail($sformatf("pair %0d got %0d responses within %0d cycles of the fills that ended the drains, expected 2",
+                       p, pair_responses[p] - responses_before[p], MARCH_CYCLES + TAG_SWEEP_CYCLES));
+      end
+    end
+    wait_bist_done(start_cycle, done_cycle);
+    read_status(3, status, update_cycle);
+    if (!status_pass(status)) begin
+      fail("BIST behind held drains did not pass");
+    end
+    wait_quiet(2000, "held drains");
+  endtask
+
   task automatic check_idcode(input string what);
     logic [127:0] data_out;
     jtag.shift_dr(32, '0, data_out);
@@ -832,6 +918,10 @@ module orris_ic_tb;
     misses_before = l2.misses;
     fetch_all(1, warm, 1);
     expect_misses(misses_before, 0, "second fetch after BIST");
+
+    // Two runs behind held drains, so that every bank is once at the head of a skid
+    held_drain_run(0, warm);
+    held_drain_run(PAIRS, warm);
   endtask
 
   // BIST started over live traffic with misses outstanding, and trst_n in the middle of the run
@@ -990,6 +1080,43 @@ module orris_ic_tb;
     if (loaded_max > LOADED_HIT_LIMIT) begin
       fail($sformatf("loaded hit latency %0d above %0d after rst_n", loaded_max, LOADED_HIT_LIMIT));
     end
+
+    // A one-cycle rst_n pulse under traffic, after a BIST run, resets as much as a long one
+    start_bist(start_cycle);
+    wait_bist_done(start_cycle, done_cycle);
+    for (int p = 0; p < PAIRS; p++) begin
+      stream_list[p] = warm[p];
+      stream_domain[p] = p;
+      stream_fresh[p] = 25;
+      stream_gap[p] = 10;
+      stream_mode[p] = STREAM_SHUFFLED;
+    end
+    l2.latency_min = 40;
+    l2.latency_max = 90;
+    step_cycles(200);
+    while (l2.waiting.size() < 2 || model.outstanding_count() < 4) begin
+      step_cycles(1);
+    end
+    stop_streams();
+    request_hold = 1;
+    rst_n = 1'b0;
+    step_cycles(1);
+    rst_n = 1'b1;
+    model.epoch++;
+    step_cycles(RESET_GRACE);
+    request_hold = 0;
+    misses_before = l2.misses;
+    for (int p = 0; p < PAIRS; p++) begin
+      foreach (warm[p][i]) begin
+        fetch(p, warm[p][i], p);
+      end
+    end
+    wait_quiet(4000, "fetches after a one-cycle rst_n");
+    expect_misses(misses_before, 4 * 12, "fetches after a one-cycle rst_n");
+    read_status(3, status, update_cycle);
+    if (status_done(status)) begin
+      fail("BIST still done after a one-cycle rst_n");
+    end
   endtask
 
   // trst_n alone with tck parked, after one BIST run
@@ -1065,6 +1192,13 @@ module orris_ic_tb;
     int corrected_before;
     int uncorrected_before;
     orris_ic_tb_miss_record second_miss;
+    logic [39:0] bad_lines[$];
+    logic [39:0] behind_lines[$];
+    logic [39:0] marked_lines[$];
+    logic [39:0] owed_lines[$];
+    int corrected_counts[BANKS];
+    int first;
+    int waited;
     power_on();
     ecc_allowed = 1;
     send_config(0, scrub_packet(1'b1, 16'd0));
@@ -1160,6 +1294,114 @@ module orris_ic_tb;
         fail("second miss of a lane went to the L2 before the first one's fill");
       end
     end
+
+    // The other three pairs meet a line whose fill the L2 still owes, in every bank, with the MSHR in each
+    // lane in turn. They wait and hit once the line is written, so each bank sends one miss. A tag error kept
+    // in way 1 of the set is reported by every lookup there, which is no more than the miss, the three first
+    // lookups and their three replays.
+    for (int b = 0; b < BANKS; b++) begin
+      marked_lines.push_back(fetch_address(26'h312, 18, b, 1'b0));
+      fetch(b % PAIRS, marked_lines[b], 1);
+    end
+    wait_quiet(1000, "lines for kept tag errors");
+    for (int b = 0; b < BANKS; b++) begin
+      l2.queue_config(3'(b), inject_packet(INJECT_TAG, 1, 18, 1'b0, 3, 0, 1'b0));
+    end
+    wait_fill_port_idle(200);
+    step_cycles(72);
+    for (int trial = 0; trial < PAIRS; trial++) begin
+      owed_lines.delete();
+      misses_before = l2.misses;
+      for (int b = 0; b < BANKS; b++) begin
+        owed_lines.push_back(fresh_address(b, 18, 1'b0));
+        l2.held_lines[line_of(owed_lines[b])] = 1;
+        corrected_counts[b] = ecc_corrected_count[b];
+        fetch((b + trial) % PAIRS, owed_lines[b], 0);
+      end
+      waited = 0;
+      while (l2.waiting.size() < BANKS) begin
+        step_cycles(1);
+        waited++;
+        if (waited > 400) begin
+          fail("held misses never reached the L2");
+          step_cycles(1);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 1; k < PAIRS; k++) begin
+          fetch((b + trial + k) % PAIRS, owed_lines[b], 0);
+        end
+      end
+      step_cycles(60);
+      foreach (owed_lines[b]) begin
+        l2.release_line(line_of(owed_lines[b]));
+      end
+      wait_quiet(1000, "lines met while their fills are owed");
+      expect_misses(misses_before, BANKS, $sformatf("try %0d, lines met while their fills are owed", trial));
+      for (int b = 0; b < BANKS; b++) begin
+        if (ecc_corrected_count[b] == corrected_counts[b] || ecc_corrected_count[b] - corrected_counts[b] > 7) begin
+          fail($sformatf("bank %0d, try %0d: %0d corrected reports from a miss and three waiting lookups", b, trial,
+                         ecc_corrected_count[b] - corrected_counts[b]));
+        end
+      end
+    end
+
+    // Uncorrectable row 0 in every bank. In each try the first pair fetches it and one of its own cached
+    // lines right behind, and the other three pairs fetch the same row 1 to 5 cycles later, so that over
+    // seven tries every pair meets the conversion in every stage of the lookup. The line is fetched again
+    // exactly once.
+    l2.latency_min = 20;
+    l2.latency_max = 40;
+    for (int b = 0; b < BANKS; b++) begin
+      bad_lines.push_back(fetch_address(26'h310, 16, b, 1'b0));
+      behind_lines.push_back(fetch_address(26'h311, 17, b, 1'b1));
+      fetch(b % PAIRS, bad_lines[b], 0);
+      fetch(b % PAIRS, behind_lines[b], 0);
+    end
+    wait_quiet(1000, "lines for conversions");
+    for (int trial = 0; trial < 7; trial++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        l2.queue_config(3'(b), inject_packet(INJECT_DATA, 0, 16, 1'b0, 11 + trial, 90 + trial, 1'b1));
+      end
+      wait_fill_port_idle(200);
+      step_cycles(72);
+      for (int b = 0; b < BANKS; b++) begin
+        first = (b + trial) % PAIRS;
+        misses_before = l2.misses;
+        uncorrected_before = ecc_uncorrected_count[b];
+        for (int gap = 0; gap <= 5; gap++) begin
+          if (gap == 0) begin
+            fetch(first, bad_lines[b], 0);
+          end
+          if (gap == 1 + (trial + 2) % 5) begin
+            fetch(first, behind_lines[b], 0);
+          end
+          for (int k = 0; k < 3; k++) begin
+            if (gap == 1 + (trial + 3 * k) % 5) begin
+              fetch((first + 1 + k) % PAIRS, bad_lines[b], 0);
+            end
+          end
+          step_cycles(1);
+        end
+        wait_quiet(400, "conversion met by other pairs");
+        expect_misses(misses_before, 1, $sformatf("bank %0d, try %0d, conversion met by other pairs", b, trial));
+        if (ecc_uncorrected_count[b] == uncorrected_before) begin
+          fail($sformatf("bank %0d: no uncorrectable report for an injected two-bit data error", b));
+        end
+      end
+    end
+  endtask
+
+  // Line k of every bank, each from pair bank % 4, and the misses they must give
+  task automatic victim_step(input logic [39:0] lines[$], input int k, input int domain, input int misses,
+                             input string what);
+    int misses_before;
+    misses_before = l2.misses;
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(b % PAIRS, lines[BANKS*k + b], domain);
+    end
+    wait_quiet(1000, what);
+    expect_misses(misses_before, misses, what);
   endtask
 
   // Fills that must not be written, and configuration writes under traffic
@@ -1169,6 +1411,7 @@ module orris_ic_tb;
     logic [39:0] line_g;
     logic [39:0] once[$];
     logic [39:0] pool[$];
+    logic [39:0] victim_lines[$];
     int misses_before;
     power_on();
 
@@ -1205,6 +1448,49 @@ module orris_ic_tb;
     misses_before = l2.misses;
     fetch_all(2, once, 1);
     expect_misses(misses_before, 0, "third fetch after bad fills");
+
+    // Victims go round-robin over the mask's ways, in every bank. In set 20, domain 0 with all four ways
+    // brings in lines a to d, and line e then replaces a. In set 21, domain 0 brings f and g into ways 0 and
+    // 1, domain 1 brings h and i into ways 2 and 3, and domain 0's line j then replaces f. Packets with
+    // unused register codes and a zero value follow the mask write and must leave the masks as they are.
+    send_config(0, way_mask_packet(1'b1, 8'h0f, 8'h0f, 8'hff, 8'hff));
+    for (int code = 4; code < 16; code++) begin
+      l2.queue_config(3'd0, config_header(4'(code), 1'b1));
+    end
+    wait_fill_port_idle(200);
+    step_cycles(128);
+    for (int k = 0; k < 10; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        victim_lines.push_back(fresh_address(b, 20 + k / 5, k[0]));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      victim_step(victim_lines, k, 0, BANKS, "lines a to d");
+    end
+    for (int k = 0; k < 4; k++) begin
+      victim_step(victim_lines, k, 2, 0, "lines a to d again");
+    end
+    victim_step(victim_lines, 4, 0, BANKS, "line e");
+    for (int k = 1; k < 5; k++) begin
+      victim_step(victim_lines, k, 3, 0, "lines b to e after e");
+    end
+    victim_step(victim_lines, 0, 3, BANKS, "line a after e");
+
+    send_config(0, way_mask_packet(1'b1, 8'h03, 8'h0c, 8'hff, 8'hff));
+    step_cycles(128);
+    victim_step(victim_lines, 5, 0, BANKS, "line f");
+    victim_step(victim_lines, 6, 0, BANKS, "line g");
+    victim_step(victim_lines, 7, 1, BANKS, "line h");
+    victim_step(victim_lines, 8, 1, BANKS, "line i");
+    for (int k = 5; k < 9; k++) begin
+      victim_step(victim_lines, k, 2, 0, "lines f to i again");
+    end
+    victim_step(victim_lines, 9, 0, BANKS, "line j");
+    for (int k = 6; k < 10; k++) begin
+      victim_step(victim_lines, k, 3, 0, "lines g to j after j");
+    end
+    victim_step(victim_lines, 5, 3, BANKS, "line f after j");
+    send_config(0, way_mask_packet(1'b1, 8'hff, 8'hff, 8'hff, 8'h00));
 
     // Configuration writes under random traffic with spoiled fills
     for (int k = 0; k < 64; k++) begin
@@ -1253,6 +1539,14 @@ module orris_ic_tb;
   task automatic test_inject();
     injection_t cases[6];
     injection_t scrubbed[5];
+    injection_t bad_targets[4];
+    logic [255:0] packet;
+    int neighbour_way[4] = '{0, 0, 1, 1};
+    int neighbour_set[4] = '{20, 21, 5, 6};
+    bit neighbour_row[4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    int neighbour_bit[4] = '{40, 200, 77, 150};
+    longint report_cycle[BANKS][4];
+    longint closest;
     logic [39:0] line;
     logic [39:0] once[$];
     logic [39:0] raced[$];
@@ -1314,6 +1608,45 @@ module orris_ic_tb;
     read_status(status_bits_for_bank(0), status, update_cycle);
     if (status_inject(status, 0) != INJECT_BAD_TARGET) begin
       fail($sformatf("inject status %0d for tag bit 100", status_inject(status, 0)));
+    end
+
+    // Broadcast targets with one bit beyond the word, on cached lines of every bank. Nothing is flipped, so
+    // the lines hit with no ECC report, and every bank ends with status rejected.
+    once.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      once.push_back(fetch_address(26'h530, 14, b, 1'b0));
+      fetch(b % PAIRS, once[b], 0);
+    end
+    wait_quiet(1000, "lines for bad targets");
+    bad_targets[0] = '{0, 14, 1'b0, INJECT_TAG, 5, 46, 1'b1};
+    bad_targets[1] = '{0, 14, 1'b0, INJECT_CHECK, 3, 21, 1'b1};
+    bad_targets[2] = '{0, 14, 1'b0, INJECT_TAG, 46, 5, 1'b1};
+    bad_targets[3] = '{0, 14, 1'b0, INJECT_CHECK, 21, 0, 1'b0};
+    foreach (bad_targets[i]) begin
+      packet = inject_packet(bad_targets[i].kind, 0, bad_targets[i].set, bad_targets[i].row, bad_targets[i].bit_a,
+                             bad_targets[i].bit_b, bad_targets[i].two);
+      packet[4] = 1'b1;
+      send_config(0, packet);
+      step_cycles(48);
+      for (int b = 0; b < BANKS; b++) begin
+        corrected_before[b] = ecc_corrected_count[b];
+        uncorrected_before[b] = ecc_uncorrected_count[b];
+      end
+      misses_before = l2.misses;
+      foreach (once[b]) begin
+        fetch(b % PAIRS, once[b], 0);
+      end
+      wait_quiet(1000, "fetch after a bad target");
+      expect_misses(misses_before, 0, $sformatf("bad target %0d", i));
+      for (int b = 0; b < BANKS; b++) begin
+        expect_ecc(b, corrected_before[b], uncorrected_before[b], 0, 0, $sformatf("bad target %0d", i));
+      end
+    end
+    read_status(STATUS_BITS, status, update_cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      if (status_inject(status, b) != INJECT_BAD_TARGET) begin
+        fail($sformatf("bank %0d: inject status %0d after broadcast bad targets", b, status_inject(status, b)));
+      end
     end
 
     // The scrubber finds what the lookups have not touched
@@ -1381,6 +1714,99 @@ module orris_ic_tb;
       expect_ecc(b, corrected_before[b], uncorrected_before[b], 0, 0, "fetch after scrub");
     end
 
+    // Single-bit data errors at two pairs of neighbouring scrub steps in every bank: way 0 set 20 row 1
+    // and set 21 row 0, and way 1 set 5 row 1 and set 6 row 0. The first of a pair is written back, and the
+    // second must still be reported one step later. Where the walk starts between the two of a pair, the
+    // other pair is still reported in step. Domain d fetches into way d under this run's masks. Packets
+    // with the unused codes 6 and 10, one bit away from SCRUB_INTERVAL, keep coming twice a rotation and
+    // must not hold the scrubber back.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        fetch(b % PAIRS, fetch_address(26'h540, neighbour_set[i], b, neighbour_row[i]), neighbour_way[i]);
+      end
+    end
+    wait_quiet(1000, "lines for neighbouring errors");
+    for (int i = 0; i < 4; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        l2.queue_config(3'(b), inject_packet(INJECT_DATA, neighbour_way[i], neighbour_set[i], neighbour_row[i],
+                                             neighbour_bit[i], 0, 1'b0));
+      end
+      wait_fill_port_idle(200);
+      step_cycles(72);
+    end
+
+    // Lookups correct all four in flight, in both halves of the row, and leave them stored
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        fetch(b % PAIRS, fetch_address(26'h540, neighbour_set[i], b, neighbour_row[i]), neighbour_way[i]);
+      end
+    end
+    wait_quiet(1000, "lookups of neighbouring errors");
+    step_cycles(16);
+    for (int b = 0; b < BANKS; b++) begin
+      corrected_before[b] = ecc_corrected_count[b];
+      uncorrected_before[b] = ecc_uncorrected_count[b];
+      for (int k = 0; k < 4; k++) begin
+        report_cycle[b][k] = 0;
+      end
+    end
+    send_config(0, scrub_packet(1'b1, 16'(NEIGHBOUR_INTERVAL)));
+    waited = 0;
+    seen = 0;
+    while (!seen) begin
+      step_cycles(1);
+      waited++;
+      if (waited % 8 == 0) begin
+        l2.queue_config(3'd0, config_header((waited % 16 == 0) ? 4'd6 : 4'd10, 1'b1));
+      end
+      seen = 1;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (report_cycle[b][k] == 0 && ecc_corrected_count[b] - corrected_before[b] > k) begin
+            report_cycle[b][k] = cycle;
+          end
+        end
+        seen &= report_cycle[b][3] != 0;
+      end
+      if (!seen && waited > NEIGHBOUR_WAIT_LIMIT) begin
+        fail($sformatf("scrubber at interval %0d did not report all four errors of every bank within %0d cycles",
+                       NEIGHBOUR_INTERVAL, NEIGHBOUR_WAIT_LIMIT));
+        step_cycles(1);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      closest = report_cycle[b][1] - report_cycle[b][0];
+      for (int k = 2; k < 4; k++) begin
+        if (report_cycle[b][k] - report_cycle[b][k-1] < closest) begin
+          closest = report_cycle[b][k] - report_cycle[b][k-1];
+        end
+      end
+      if (closest > longint'(NEIGHBOUR_GAP_LIMIT)) begin
+        fail($sformatf("bank %0d: no two scrub reports closer than %0d cycles, so no neighbouring steps came in turn",
+                       b, closest));
+      end
+      if (ecc_uncorrected_count[b] != uncorrected_before[b]) begin
+        fail($sformatf("bank %0d: uncorrectable report for single-bit errors", b));
+      end
+    end
+    send_config(0, scrub_packet(1'b1, 16'd0));
+    step_cycles(48);
+
+    // The rows written back hold the corrected data
+    for (int b = 0; b < BANKS; b++) begin
+      corrected_before[b] = ecc_corrected_count[b];
+      uncorrected_before[b] = ecc_uncorrected_count[b];
+      for (int i = 0; i < 4; i++) begin
+        fetch(b % PAIRS, fetch_address(26'h540, neighbour_set[i], b, neighbour_row[i]), neighbour_way[i]);
+      end
+    end
+    misses_before = l2.misses;
+    wait_quiet(1000, "lookups of scrubbed rows");
+    expect_misses(misses_before, 0, "lookups of scrubbed rows");
+    for (int b = 0; b < BANKS; b++) begin
+      expect_ecc(b, corrected_before[b], uncorrected_before[b], 0, 0, "lookups of scrubbed rows");
+    end
+
     // Injection racing a fill into the same way and set, one bank per delay
     for (int b = 0; b < BANKS; b++) begin
       once.delete();
@@ -1432,10 +1858,49 @@ module orris_ic_tb;
     if (cancelled == 0) begin
       fail("no raced injection was cancelled, so the race was not reached");
     end
+
+    // Every data bit of every bank is corrected in flight. Row r of ways 0 and 1 (r = 0 to 127) gets
+    // index r flipped in both halves, one correctable error in each, and every row is then fetched.
+    l2.latency_min = 2;
+    l2.latency_max = 6;
+    for (int r = 0; r < 128; r += 2) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fetch(b % PAIRS, fetch_address(26'h550 + 26'(r / 64), (r / 2) % 32, b, 1'b0), r / 64);
+      end
+    end
+    wait_quiet(8000, "lines for every data bit");
+    for (int r = 0; r < 128; r++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        l2.queue_config(3'(b), inject_packet(INJECT_DATA, r / 64, (r / 2) % 32, r[0], r, 128 + r, 1'b1));
+      end
+      wait_fill_port_idle(200);
+      step_cycles(40);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      corrected_before[b] = ecc_corrected_count[b];
+      uncorrected_before[b] = ecc_uncorrected_count[b];
+    end
+    misses_before = l2.misses;
+    for (int r = 0; r < 128; r++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fetch(b % PAIRS, fetch_address(26'h550 + 26'(r / 64), (r / 2) % 32, b, r[0]), 0);
+      end
+    end
+    wait_quiet(4000, "every data bit");
+    expect_misses(misses_before, 0, "every data bit");
+    for (int b = 0; b < BANKS; b++) begin
+      if (ecc_corrected_count[b] - corrected_before[b] < 128 || ecc_uncorrected_count[b] != uncorrected_before[b]) begin
+        fail($sformatf("bank %0d: %0d corrected and %0d uncorrected reports for 128 rows with one error in each half",
+                       b, ecc_corrected_count[b] - corrected_before[b],
+                       ecc_uncorrected_count[b] - uncorrected_before[b]));
+      end
+    end
   endtask
 
   // Slot table cases
   task automatic test_slots();
+    logic [39:0] collision_lines[PAIRS][$];
+    int passed_over[2];
     logic [31:0] no_domain3;
     logic [39:0] domain3_lines[$];
     int domain;
@@ -1513,6 +1978,47 @@ module orris_ic_tb;
     if (fill_wait_max > FILL_WAIT_LIMIT || pair_responses[3] - responses_before < 50) begin
       fail("fills starved under full lookup load");
     end
+
+    // Pairs 0 and 1 hit one bank in the same cycle, as do pairs 2 and 3 in another, from domains 0 and 1.
+    // With every domain slot given to one of the two domains, the other pair can go first only in the
+    // four fixed slots. Sixteen tries 33 cycles apart meet every slot once.
+    send_config(0, scrub_packet(1'b1, 16'd0));
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        collision_lines[p].push_back(fetch_address(26'h630, 24 + p, b, 1'b0));
+        fetch(p, collision_lines[p][b], p % 2);
+      end
+    end
+    wait_quiet(1000, "lines for same-cycle hits");
+    for (int favoured = 1; favoured >= 0; favoured--) begin
+      send_config(0, slot_table_packet(1'b1, {16{2'(favoured)}}));
+      step_cycles(128);
+      for (int b = 0; b < BANKS / 2; b++) begin
+        passed_over[0] = 0;
+        passed_over[1] = 0;
+        for (int trial = 0; trial < 16; trial++) begin
+          for (int p = 0; p < PAIRS; p++) begin
+            fetch(p, collision_lines[p][b + (p / 2) * (BANKS / 2)], p % 2);
+          end
+          step_cycles(33);
+          if (!quiet()) begin
+            fail("same-cycle hits not answered within 33 cycles");
+          end
+          for (int half = 0; half < 2; half++) begin
+            if (response_cycle[2*half + 1 - favoured] < response_cycle[2*half + favoured]) begin
+              passed_over[half]++;
+            end
+          end
+        end
+        for (int half = 0; half < 2; half++) begin
+          if (passed_over[half] > 4) begin
+            fail($sformatf("bank %0d: domain %0d went ahead of domain %0d in %0d of 16 tries, but owns no slot",
+                           b + half * (BANKS / 2), 1 - favoured, favoured, passed_over[half]));
+          end
+        end
+      end
+    end
+    send_config(0, slot_table_packet(1'b1, default_slot_table()));
   endtask
 
   // Copy B differs from copy A in valid, address or domain
@@ -1667,6 +2173,9 @@ module orris_ic_tb;
     checking = 0;
     in_reset = 0;
     reset_low = 0;
+    resetting = 0;
+    reset_age = 0;
+    reset_fall_cycle = 0;
     awaiting_ready = 0;
     ecc_allowed = 0;
     request_hold = 0;
@@ -1692,6 +2201,7 @@ module orris_ic_tb;
       mismatch_kind[p] = 0;
       mismatch_bit[p] = 0;
       pair_responses[p] = 0;
+      response_cycle[p] = 0;
       stream_mode[p] = STREAM_OFF;
       stream_index[p] = 0;
       stream_gap[p] = 0;
