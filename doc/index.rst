@@ -12,3 +12,4 @@ in ASAP7 as eight bank partitions and a top level.
    interface
    integration
    design_review
+   protocol_model

@@ -98,11 +98,12 @@ both high). A hit without contention is valid at the core port in cycle 11.
      - request accepted, both copies captured in the input registers
    * - 1
      - top
-     - copies compared, bank decoded, credit checked, order FIFO pushed,
-       pair request register loaded
+     - copies compared, credit checked, pair request register loaded
+       (the bank is decoded as the request enters the input register)
    * - 2
      - spine
-     - lane request travels to the bank and is registered in its lane buffer
+     - lane request travels to the bank and is registered in its lane buffer,
+       while the top pushes the bank number into the order FIFO
    * - 3
      - bank
      - slot arbitration, tag SRAM address and enable of every way through the
@@ -226,8 +227,17 @@ MSHRs and fills
 
 Each lane has one MSHR, which moves through the states free, wait_miss_sent,
 wait_fill and writing. A lookup that matches the line of any live MSHR waits
-and replays after that MSHR is free. A lookup that misses while its own lane's
-MSHR is still live (writing) also waits.
+and replays after that MSHR is free, even when its tag hits. A lookup that
+misses while its own lane's MSHR is still live (writing) also waits, and so
+does a conversion at cycle 7, which passed cycle 5 as a hit.
+
+A miss takes its lane's MSHR only when it is the lane's oldest request. An
+older lookup of the same lane can still be in cycles 6 and 7 and convert, and
+it must then find the MSHR free, so the miss is allocated one cycle after its
+data read would have been (cycle 8) and replays if an older lookup converted.
+The MSHR match at cycle 5 also covers misses that are still in cycles 6 to 8.
+When a same-set cancel hits several lookups of one lane, that lane rewinds to
+its oldest cancelled lookup.
 
 The fill buffer holds one fill at a time. It checks the byte parity of each
 beat as it arrives. When both beats are in, the requested row goes straight
@@ -242,6 +252,8 @@ written in three slot operations:
 
 The MSHR stays live until the third write has passed cycle 5. A lookup of the
 line can therefore never find it missing from both the tags and the MSHRs.
+The two row writes land at their cycle 6, before the third write reaches
+cycle 5, so the fill buffer is never freed while a row write still reads it.
 When the line is not written, the MSHR is freed as soon as the response has
 been queued. A fill whose id has no MSHR in wait_fill is dropped.
 
@@ -391,12 +403,14 @@ Top
      - per pair, an AND-OR over the eight banks into one response register
        that drives both cores
    * - miss arbiter
-     - round-robin over the banks' miss outputs into the L2 miss register
+     - registered copies of the banks' ``miss_valid``, round-robin over them
+       into the L2 miss register
    * - fill stage
      - input register and skid, one fill credit per bank, broadcast of
        configuration packets
    * - reset
-     - ``rst_n`` synchronizer and a registered reset per bank and for the top
+     - ``rst_n`` synchronizer, a registered reset per bank and four for the
+       top units (core ports, response order, L2 ports, BIST control)
    * - safety outputs
      - registered pulses for lockstep and ECC events
    * - TAP and BIST control
@@ -535,8 +549,8 @@ run with ``make model``, at the smallest sizes at which requests collide. The
 models are written to check that a line has at most one MSHR and is never in two ways, that
 a hit returns the data last written for its tag, that every pair is answered
 in request order, and that every accepted request is answered, across a BIST
-start as well. What each model leaves out and what it found are recorded
-with its run in ``runs/``.
+start as well. What each model leaves out, the rules that writing them
+settled and the counterexamples they gave are in :doc:`protocol_model`.
 
 Throughput
 ==========
