@@ -313,3 +313,79 @@ row, made by an ``INJECT`` packet (kind 1, ``two`` = 1).
        taken and answered.
 
 P1 to P9 found their errors within 25 s each, and M1 to M7 within a second.
+
+Each counterexample is driven by a case of one bench run (``+test=NAME``), named
+in the table by the label that opens its comment in ``tb/orris_ic_tb.sv``. The
+bench sees only the ports, so it cannot place a lookup in a given cycle of the
+bank. Where a counterexample needs that, the case repeats the fetch over a range
+of delays (one per try) that spans the window. The case for P3, P4, P6 and P9
+lets the L2 send the fill and then issues the second fetch 0 to 12 cycles later,
+so that it meets the MSHR waiting for the fill, writing the line and free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - case
+     - run
+     - bench case
+   * - P1
+     - ``order``
+     - "Conversion behind a miss", four tries in banks 0 to 3
+   * - P2
+     - ``order``
+     - "Miss behind a conversion", four tries in banks 4 to 7, with the L2's
+       miss order checked
+   * - P3
+     - ``order``
+     - "Line fetched again while its fill is written", row 1 from another
+       pair
+   * - P4
+     - ``order``
+     - "Line fetched again while its fill is written", same line again in one
+       lane
+   * - P5
+     - ``order``
+     - "Uncorrectable row 0 in every bank", where the other pairs fetch the
+       bad row 1 to 5 cycles after the first
+   * - P6
+     - ``order``
+     - "Line fetched again while its fill is written", row 1 behind row 0 in
+       one lane (also "Row 1 right behind a miss on row 0")
+   * - P7
+     - ``inject``
+     - "Tag injection racing a fill, one bank per delay"
+   * - P8
+     - ``order``
+     - "Miss then hit in one lane"
+   * - P9
+     - ``order``
+     - "Line fetched again while its fill is written", same line again in one
+       lane, where the second fetch must be answered
+   * - M1
+     - ``reset_clk``
+     - "rst_n between the two beats of a fill"
+   * - M2
+     - every run
+     - the monitor's check "Beat 1 follows beat 0 of its fill with no packet
+       or other id between them"
+   * - M3
+     - ``bist``
+     - "BIST_START while every pair fetches cached lines of one bank back to
+       back", two tries
+   * - M4
+     - ``reset_clk``
+     - "The L2 image changes across the reset, so a stale hit returns old
+       data"
+   * - M5
+     - ``order``
+     - "Same line, then same set, from two pairs at once" and "Same missing
+       line from two pairs, one to three cycles apart"
+   * - M6
+     - ``bist``
+     - "Two runs behind held drains", in which the L2 holds every fill back
+       until after BIST_START
+   * - M7
+     - ``inject``
+     - "Injection racing a fill into the same way and set, one bank per
+       delay", where each bank gets an ``INJECT`` packet and then its fill

@@ -163,6 +163,8 @@ module orris_ic_tb;
   logic [4:0] held_miss_id;
   int fill_wait;
   int fill_wait_max;
+  bit fill_open;
+  logic [4:0] fill_open_id;
   int pair_responses[PAIRS];
   longint response_cycle[PAIRS];
 
@@ -396,6 +398,16 @@ module orris_ic_tb;
       fill_wait = 0;
     end
 
+    // Beat 1 follows beat 0 of its fill with no packet or other id between them
+    if (l2_fill_valid && fill_open && (l2_fill_config || !l2_fill_beat || l2_fill_id != fill_open_id)) begin
+      fail($sformatf("L2 sent %s id %02h beat %0d between the beats of the fill for id %02h",
+                     l2_fill_config ? "a configuration packet" : "a fill", l2_fill_id, l2_fill_beat, fill_open_id));
+    end
+    if (fill_taken) begin
+      fill_open = !l2_fill_config && !l2_fill_beat;
+      fill_open_id = l2_fill_id;
+    end
+
     // Reset bookkeeping. A pulse shorter than the grace resets the clk domain all the same, so what was in
     // flight is forgotten at the same point after the fall, whatever rst_n does by then.
     if (!rst_n && !resetting) begin
@@ -403,6 +415,7 @@ module orris_ic_tb;
       reset_age = 0;
       reset_fall_cycle = cycle;
       l2.reset();
+      fill_open = 0;
     end
     if (resetting) begin
       reset_age++;
@@ -836,6 +849,10 @@ module orris_ic_tb;
     longint done_cycle;
     longint update_cycle;
     int misses_before;
+    logic [39:0] hammered[$];
+    longint responses_start;
+    longint responses_settled;
+    int bank;
     power_on();
     for (int k = 0; k < 8; k++) begin
       warm.push_back(fetch_address(26'h55, k, k, 1'b0));
@@ -922,6 +939,48 @@ module orris_ic_tb;
     // Two runs behind held drains, so that every bank is once at the head of a skid
     held_drain_run(0, warm);
     held_drain_run(PAIRS, warm);
+
+    // BIST_START while every pair fetches cached lines of one bank back to back. The requests that reached
+    // the bank are answered before March C- starts, and nothing more is answered until the run is over.
+    for (int trial = 0; trial < 2; trial++) begin
+      bank = 2 + 3 * trial;
+      hammered.delete();
+      for (int k = 0; k < 8; k++) begin
+        hammered.push_back(fetch_address(26'h56, 8 + k, bank, k[0]));
+      end
+      fetch_all(0, hammered, 0);
+      for (int p = 0; p < PAIRS; p++) begin
+        stream_list[p] = hammered;
+        stream_domain[p] = p;
+        stream_gap[p] = 0;
+        stream_fresh[p] = 0;
+        stream_mode[p] = STREAM_SHUFFLED;
+      end
+      step_cycles(100 + 7 * trial);
+      responses_start = response_total;
+      start_bist(start_cycle);
+      while (cycle < start_cycle + longint'(BIST_SETTLE)) begin
+        step_cycles(1);
+      end
+      stop_streams();
+      responses_settled = response_total;
+      while (cycle < start_cycle + longint'(MARCH_CYCLES)) begin
+        step_cycles(1);
+      end
+      if (response_total != responses_settled) begin
+        fail($sformatf("bank %0d: %0d responses between the drain and the end of March C-", bank,
+                       response_total - responses_settled));
+      end
+      if (responses_settled == responses_start) begin
+        fail($sformatf("bank %0d: no response drained after BIST_START", bank));
+      end
+      wait_bist_done(start_cycle, done_cycle);
+      read_status(3, status, update_cycle);
+      if (!status_pass(status)) begin
+        fail($sformatf("BIST under back-to-back fetches to bank %0d did not pass", bank));
+      end
+      wait_quiet(2000, "fetches held over BIST");
+    end
   endtask
 
   // BIST started over live traffic with misses outstanding, and trst_n in the middle of the run
@@ -983,6 +1042,8 @@ module orris_ic_tb;
   task automatic test_reset_clk();
     logic [39:0] warm[PAIRS][$];
     logic [39:0] late;
+    logic [39:0] split;
+    int waited;
     logic [STATUS_BITS-1:0] status;
     longint start_cycle;
     longint done_cycle;
@@ -1045,6 +1106,36 @@ module orris_ic_tb;
     end
     wait_quiet(1000, "misses after stray fills");
     expect_misses(misses_before, 4, "misses after stray fills");
+
+    // rst_n between the two beats of a fill. The L2 forgets the miss, and the line fetched again after the
+    // reset misses once and carries the new image.
+    split = fresh_address(3, 14, 1'b0);
+    l2.latency_min = 4;
+    l2.latency_max = 4;
+    l2.hold_second_beat = 1;
+    fetch(0, split, 0);
+    waited = 0;
+    while (!(l2.outgoing.size() == 1 && !l2.outgoing[0].config_packet && l2.outgoing[0].beat)) begin
+      step_cycles(1);
+      waited++;
+      if (waited > 400) begin
+        fail("beat 0 of the split fill was never taken");
+        step_cycles(1);
+      end
+    end
+    step_cycles(4);
+    request_hold = 1;
+    rst_n = 1'b0;
+    step_cycles(20);
+    model.epoch++;
+    l2.hold_second_beat = 0;
+    rst_n = 1'b1;
+    request_hold = 0;
+    wait_ready(200);
+    misses_before = l2.misses;
+    fetch(0, split, 0);
+    wait_quiet(400, "line of a split fill after rst_n");
+    expect_misses(misses_before, 1, "line of a split fill after rst_n");
 
     // A finished BIST run must not start again at rst_n
     start_bist(start_cycle);
@@ -1177,6 +1268,36 @@ module orris_ic_tb;
     end
   endtask
 
+  // The second fetch of a line comes k cycles after the L2 is let send the line's fill (k = 0 to 12), so that
+  // over the tries it meets the MSHR waiting for the fill, writing the line and already free. The line is
+  // fetched from the L2 exactly once each time.
+  task automatic fetch_behind_fill(input int first_pair, input int second_pair, input bit second_row,
+                                   input int bank, input string what);
+    logic [39:0] line;
+    int misses_before;
+    int waited;
+    for (int k = 0; k <= 12; k++) begin
+      line = fresh_address(bank, 25, 1'b0);
+      l2.held_lines[line_of(line)] = 1;
+      misses_before = l2.misses;
+      fetch(first_pair, line, 0);
+      waited = 0;
+      while (!l2.line_waiting(line_of(line))) begin
+        step_cycles(1);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("%s: miss never reached the L2", what));
+          step_cycles(1);
+        end
+      end
+      l2.release_line(line_of(line));
+      step_cycles(k);
+      fetch(second_pair, {line[39:6], second_row, 5'b0}, 0);
+      wait_quiet(400, what);
+      expect_misses(misses_before, 1, $sformatf("%s, %0d cycles after the fill was let go", what, k));
+    end
+  endtask
+
   // In-order cases within one lane and across pairs
   task automatic test_order();
     logic [39:0] line_l;
@@ -1217,6 +1338,69 @@ module orris_ic_tb;
     fetch(0, line_m, 0);
     wait_quiet(400, "miss then hit");
     expect_misses(misses_before, 1, "miss then hit");
+
+    // Conversion behind a miss. Pair 1 misses A and fetches C of the same set right behind it, where C holds
+    // an uncorrectable row 0 in way 1. C is looked up again while A's line is being written, converts there
+    // and is fetched once, after A. Each try is in another bank and slot phase.
+    l2.latency_min = 1;
+    l2.latency_max = 1;
+    for (int trial = 0; trial < 4; trial++) begin
+      line_c = fetch_address(26'h320, 12, trial, 1'b0);
+      warm.delete();
+      warm.push_back(line_c);
+      fetch_all(1, warm, 1);
+      send_config(trial, inject_packet(INJECT_DATA, 1, 12, 1'b0, 3, 77, 1'b1));
+      step_cycles(48 + 5 * trial);
+      line_a = fresh_address(trial, 12, 1'b0);
+      misses_before = l2.misses;
+      uncorrected_before = ecc_uncorrected_count[trial];
+      l2.miss_log.delete();
+      fetch(1, line_a, 0);
+      fetch(1, line_c, 0);
+      wait_quiet(400, "conversion behind a miss");
+      expect_misses(misses_before, 2, $sformatf("bank %0d, conversion behind a miss", trial));
+      if (l2.miss_log.size() == 2 &&
+          (l2.miss_log[0].line != line_of(line_a) || l2.miss_log[1].line != line_of(line_c))) begin
+        fail($sformatf("bank %0d: the converted line went to the L2 before the older miss", trial));
+      end
+      if (ecc_uncorrected_count[trial] == uncorrected_before) begin
+        fail($sformatf("bank %0d: no uncorrectable report for the line behind a miss", trial));
+      end
+    end
+
+    // Miss behind a conversion. Pair 0 fetches C, which holds an uncorrectable row 0, and B of the same set
+    // right behind it. B misses before C converts, but only C is the oldest of the lane, so the L2 sees C's
+    // miss first.
+    for (int trial = 0; trial < 4; trial++) begin
+      line_c = fetch_address(26'h321, 13, 4 + trial, 1'b0);
+      warm.delete();
+      warm.push_back(line_c);
+      fetch_all(0, warm, 1);
+      send_config(4 + trial, inject_packet(INJECT_DATA, 1, 13, 1'b0, 3, 77, 1'b1));
+      step_cycles(48 + 5 * trial);
+      line_b = fresh_address(4 + trial, 13, 1'b0);
+      misses_before = l2.misses;
+      uncorrected_before = ecc_uncorrected_count[4 + trial];
+      l2.miss_log.delete();
+      fetch(0, line_c, 0);
+      fetch(0, line_b, 0);
+      wait_quiet(400, "miss behind a conversion");
+      expect_misses(misses_before, 2, $sformatf("bank %0d, miss behind a conversion", 4 + trial));
+      if (l2.miss_log.size() == 2 &&
+          (l2.miss_log[0].line != line_of(line_c) || l2.miss_log[1].line != line_of(line_b))) begin
+        fail($sformatf("bank %0d: the younger miss went to the L2 before the conversion", 4 + trial));
+      end
+      if (ecc_uncorrected_count[4 + trial] == uncorrected_before) begin
+        fail($sformatf("bank %0d: no uncorrectable report for the converted line", 4 + trial));
+      end
+    end
+
+    // Line fetched again while its fill is written
+    fetch_behind_fill(0, 0, 1'b0, 7, "same line again in one lane");
+    fetch_behind_fill(0, 0, 1'b1, 7, "row 1 behind row 0 in one lane");
+    fetch_behind_fill(0, 1, 1'b1, 7, "row 1 from another pair");
+    l2.latency_min = 60;
+    l2.latency_max = 60;
 
     // Uncorrectable row 0, then row 1 of the same line and a hit on another set
     line_a = fetch_address(26'h303, 6, 3, 1'b0);
@@ -1269,6 +1453,17 @@ module orris_ic_tb;
     fetch(0, line_x, 3);
     wait_quiet(400, "same set again");
     expect_misses(misses_before, 0, "same set again");
+
+    // Same missing line from two pairs, one to three cycles apart
+    for (int gap = 1; gap <= 3; gap++) begin
+      line_x = fresh_address(4, 26, 1'b0);
+      misses_before = l2.misses;
+      fetch(0, line_x, 3);
+      step_cycles(gap);
+      fetch(1, line_x, 3);
+      wait_quiet(400, "same line from two pairs apart");
+      expect_misses(misses_before, 1, $sformatf("same line from two pairs %0d cycles apart", gap));
+    end
 
     // Row 1 right behind a miss on row 0
     line_l = fetch_address(26'h307, 10, 5, 1'b0);
@@ -1558,6 +1753,9 @@ module orris_ic_tb;
     int cancelled;
     bit seen;
     int waited;
+    logic [39:0] evicted[$];
+    logic [39:0] incoming[$];
+    int race_status[BANKS];
     power_on();
     ecc_allowed = 1;
     send_config(0, scrub_packet(1'b1, 16'd0));
@@ -1806,6 +2004,67 @@ module orris_ic_tb;
     for (int b = 0; b < BANKS; b++) begin
       expect_ecc(b, corrected_before[b], uncorrected_before[b], 0, 0, "lookups of scrubbed rows");
     end
+
+    // Tag injection racing a fill, one bank per delay. A one-bit tag error is injected on way 0, which holds
+    // line B, while a fill of line A replaces that way. A hits in every bank, with no ECC report where the
+    // write-back was cancelled, and B misses once.
+    for (int b = 0; b < BANKS; b++) begin
+      evicted.push_back(fetch_address(26'h524, 13, b, 1'b0));
+      incoming.push_back(fetch_address(26'h525, 13, b, 1'b0));
+      once.delete();
+      once.push_back(evicted[b]);
+      fetch_all(b % PAIRS, once, 0);
+      l2.held_lines[line_of(incoming[b])] = 1;
+      fetch(b % PAIRS, incoming[b], 0);
+      waited = 0;
+      while (!l2.line_waiting(line_of(incoming[b]))) begin
+        step_cycles(1);
+        waited++;
+        if (waited > 400) begin
+          fail("miss raced by a tag injection never reached the L2");
+          step_cycles(1);
+        end
+      end
+      l2.queue_config(3'(b), inject_packet(INJECT_TAG, 0, 13, 1'b0, 5, 0, 1'b0));
+      wait_fill_port_idle(400);
+      step_cycles(3 * b);
+      l2.release_line(line_of(incoming[b]));
+      wait_quiet(400, "fill raced by a tag injection");
+      step_cycles(40);
+    end
+    read_status(STATUS_BITS, status, update_cycle);
+    cancelled = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      race_status[b] = status_inject(status, b);
+      if (race_status[b] == INJECT_CANCELLED) begin
+        cancelled++;
+      end else if (race_status[b] != INJECT_DONE) begin
+        fail($sformatf("bank %0d: tag injection raced by a fill ended with status %0d", b, race_status[b]));
+      end
+      corrected_before[b] = ecc_corrected_count[b];
+      uncorrected_before[b] = ecc_uncorrected_count[b];
+    end
+    $display("raced tag injections cancelled in %0d of %0d banks", cancelled, BANKS);
+    if (cancelled == 0) begin
+      fail("no raced tag injection was cancelled, so the race was not reached");
+    end
+    misses_before = l2.misses;
+    foreach (incoming[b]) begin
+      fetch(b % PAIRS, incoming[b], 0);
+    end
+    wait_quiet(1000, "line written over a raced tag injection");
+    expect_misses(misses_before, 0, "line written over a raced tag injection");
+    for (int b = 0; b < BANKS; b++) begin
+      if (race_status[b] == INJECT_CANCELLED) begin
+        expect_ecc(b, corrected_before[b], uncorrected_before[b], 0, 0, "line written over a cancelled tag injection");
+      end
+    end
+    misses_before = l2.misses;
+    foreach (evicted[b]) begin
+      fetch(b % PAIRS, evicted[b], 0);
+    end
+    wait_quiet(1000, "line evicted under a raced tag injection");
+    expect_misses(misses_before, BANKS, "line evicted under a raced tag injection");
 
     // Injection racing a fill into the same way and set, one bank per delay
     for (int b = 0; b < BANKS; b++) begin
@@ -2182,6 +2441,8 @@ module orris_ic_tb;
     miss_held = 0;
     fill_wait = 0;
     fill_wait_max = 0;
+    fill_open = 0;
+    fill_open_id = '0;
     measure_idle = 0;
     measure_loaded = 0;
     idle_max = 0;

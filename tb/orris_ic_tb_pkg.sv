@@ -90,6 +90,7 @@ package orris_ic_tb_pkg;
     int fault_percent;
     int gap_percent;
     bit hold_all;
+    bit hold_second_beat;
     bit held_lines[logic [33:0]];
     int forced_fault[logic [33:0]];
     orris_ic_tb_fill waiting[$];
@@ -111,6 +112,7 @@ package orris_ic_tb_pkg;
       fault_percent = 0;
       gap_percent = 0;
       hold_all = 0;
+      hold_second_beat = 0;
       presented = 0;
       misses = 0;
       fills = 0;
@@ -272,6 +274,9 @@ package orris_ic_tb_pkg;
 
       // A beat once shown stays until taken, and gaps go only before a fresh beat
       if (outgoing.size() == 0) begin
+        return null;
+      end
+      if (!presented && hold_second_beat && !outgoing[0].config_packet && outgoing[0].beat) begin
         return null;
       end
       if (!presented && gap_percent > 0 && random.percent(gap_percent)) begin
