@@ -587,8 +587,12 @@ never finds an empty queue. The top masks ``lane_rsp_*`` with
 ``lane_rsp_valid``, and their values in other cycles are free.
 
 After ``miss_take``, the bank presents its next miss or drops
-``miss_valid`` in the following cycle, and the top ignores that bank's
-``miss_valid`` in that cycle.
+``miss_valid`` in the following cycle. The top arbitrates on a registered
+copy of ``miss_valid``, which shows the new state one cycle later again, so
+it leaves that bank out of the pick in the cycle with ``miss_take`` high and
+in the cycle after. The bank must keep ``miss_line`` and ``miss_lane``
+steady while ``miss_valid`` is high, because the top reads them directly in
+the cycle of the grant.
 
 The top holds one fill credit per bank (reset 1). A beat is sent to a bank
 only while that bank's credit is available, and the credit is spent with the

@@ -47,7 +47,7 @@ module orris_ic
 
   // Resets
   logic [BANKS-1:0] bank_rst_n;
-  logic             top_rst_n;
+  logic [3:0]       top_rst_n;
   logic [BANKS-1:0] bank_swept;
   logic             ports_open;
 
@@ -56,7 +56,7 @@ module orris_ic
   logic [PAIRS-1:0][LANE_ADDR_WIDTH-1:0] lane_addr;
   logic [PAIRS-1:0][DOMAIN_WIDTH-1:0]    lane_domain;
   logic [PAIRS-1:0]                      issue;
-  logic [PAIRS-1:0][BANK_WIDTH-1:0]      issue_bank;
+  logic [PAIRS-1:0][BANKS-1:0]           issue_select;
   logic [PAIRS-1:0][BANKS-1:0]           credit_available;
   logic [PAIRS-1:0]                      order_room;
   logic [PAIRS-1:0][BANKS-1:0]           lane_ready;
@@ -115,6 +115,8 @@ module orris_ic
   assign scan_out = '0;
 
   // Reset
+  // Copies of the top reset: 0 core ports and responses, 1 response order,
+  // 2 L2 ports, 3 BIST control
   orris_ic_reset u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -124,7 +126,7 @@ module orris_ic
 
   // Ports open once every bank has ended its tag sweep after reset
   always_ff @(posedge clk) begin
-    if (!top_rst_n) begin
+    if (!top_rst_n[0]) begin
       bank_swept <= '0;
       ports_open <= 1'b0;
     end else begin
@@ -153,7 +155,7 @@ module orris_ic
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     orris_ic_request_port u_request_port (
       .clk              (clk),
-      .rst_n            (top_rst_n),
+      .rst_n            (top_rst_n[0]),
       .ports_open       (ports_open),
       .core_valid       (core_req_valid[2*pair +: 2]),
       .core_addr        (core_req_addr[2*FETCH_ADDR_WIDTH*pair +: 2*FETCH_ADDR_WIDTH]),
@@ -164,7 +166,7 @@ module orris_ic
       .bank_ready       (lane_ready[pair]),
       .order_room       (order_room[pair]),
       .issue            (issue[pair]),
-      .issue_bank       (issue_bank[pair]),
+      .issue_select     (issue_select[pair]),
       .lane_valid       (lane_valid[pair]),
       .lane_addr        (lane_addr[pair]),
       .lane_domain      (lane_domain[pair])
@@ -172,9 +174,9 @@ module orris_ic
 
     orris_ic_response_order u_response_order (
       .clk              (clk),
-      .rst_n            (top_rst_n),
+      .rst_n            (top_rst_n[1]),
       .issue            (issue[pair]),
-      .issue_bank       (issue_bank[pair]),
+      .issue_select     (issue_select[pair]),
       .rsp_queued       (rsp_queued[pair]),
       .credit_available (credit_available[pair]),
       .order_room       (order_room[pair]),
@@ -183,7 +185,7 @@ module orris_ic
 
     orris_ic_response_merge u_response_merge (
       .clk         (clk),
-      .rst_n       (top_rst_n),
+      .rst_n       (top_rst_n[0]),
       .lane_valid  (rsp_valid[pair]),
       .lane_data   (rsp_data[pair]),
       .lane_parity (rsp_parity[pair]),
@@ -198,7 +200,7 @@ module orris_ic
   // L2 miss port
   orris_ic_miss_arbiter u_miss_arbiter (
     .clk           (clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (top_rst_n[2]),
     .miss_valid    (bank_miss_valid),
     .miss_line     (bank_miss_line),
     .miss_lane     (bank_miss_lane),
@@ -212,7 +214,7 @@ module orris_ic
   // L2 fill port
   orris_ic_fill_stage u_fill_stage (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[2]),
     .ports_open     (ports_open),
     .l2_fill_valid  (l2_fill_valid),
     .l2_fill_id     (l2_fill_id),
@@ -234,7 +236,7 @@ module orris_ic
 
   // ECC reports
   always_ff @(posedge clk) begin
-    if (!top_rst_n) begin
+    if (!top_rst_n[0]) begin
       sm_ecc_corrected <= '0;
       sm_ecc_uncorrected <= '0;
     end else begin
@@ -259,7 +261,7 @@ module orris_ic
 
   orris_ic_bist_control u_bist_control (
     .clk                (clk),
-    .rst_n              (top_rst_n),
+    .rst_n              (top_rst_n[3]),
     .tck                (tck),
     .bist_request       (bist_request),
     .status_request     (status_request),

@@ -29,6 +29,7 @@ module orris_ic_fill_stage
 );
 
   typedef struct packed {
+    logic [BANKS-1:0]         target;
     logic [MISS_ID_WIDTH-1:0] id;
     logic                     beat;
     logic                     error;
@@ -44,12 +45,13 @@ module orris_ic_fill_stage
   logic             spare_valid;
   logic             spare_valid_next;
   logic             accept;
-  logic             broadcast;
   logic             send;
   logic [BANKS-1:0] credit;
-  logic [BANKS-1:0] target;
   logic [BANKS-1:0] spend;
 
+  // Target banks, decoded as the beat comes in
+  assign incoming.target = (l2_fill_config & l2_fill_data[CFG_BROADCAST_BIT]) ? '1 :
+                           (BANKS'(1) << l2_fill_id[MISS_ID_WIDTH-1:LANE_WIDTH]);
   assign incoming.id = l2_fill_id;
   assign incoming.beat = l2_fill_beat;
   assign incoming.error = l2_fill_error;
@@ -59,11 +61,9 @@ module orris_ic_fill_stage
 
   assign accept = l2_fill_valid & l2_fill_ready;
 
-  // Target banks and credits
-  assign broadcast = head.configuration & head.data[CFG_BROADCAST_BIT];
-  assign target = broadcast ? '1 : (BANKS'(1) << head.id[MISS_ID_WIDTH-1:LANE_WIDTH]);
-  assign send = head_valid & ((credit & target) == target);
-  assign spend = target & {BANKS{send & (head.configuration | head.beat)}};
+  // Credits
+  assign send = head_valid & ((credit & head.target) == head.target);
+  assign spend = head.target & {BANKS{send & (head.configuration | head.beat)}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,13 +88,14 @@ module orris_ic_fill_stage
     end
   end
 
+  // The data registers load whenever they may, and only the valid bits look
+  // at l2_fill_valid. This keeps the late port input off the enables of the
+  // 290-bit head and spare registers.
   always_ff @(posedge clk) begin
-    if (spare_valid & send) begin
-      head <= spare;
-    end else if (~spare_valid & accept & (~head_valid | send)) begin
-      head <= incoming;
+    if (~head_valid | send) begin
+      head <= spare_valid ? spare : incoming;
     end
-    if (~spare_valid & accept & head_valid & ~send) begin
+    if (~spare_valid) begin
       spare <= incoming;
     end
   end
@@ -104,7 +105,7 @@ module orris_ic_fill_stage
     if (!rst_n) begin
       fill_valid <= '0;
     end else begin
-      fill_valid <= target & {BANKS{send}};
+      fill_valid <= head.target & {BANKS{send}};
     end
   end
 

@@ -3,7 +3,9 @@
 // is the request that is served. A request issues from the head of a two-entry
 // skid (or straight from the input register when the skid is empty) once its
 // bank has a credit and a ready lane, and then sits one cycle in the pair
-// request register that drives the lane of every bank.
+// request register that drives the lane of every bank. The issue test is kept
+// to a few gates: the bank comes one-hot from the input register and the
+// banks' ready levels are registered here first.
 
 module orris_ic_request_port
   import orris_ic_pkg::*;
@@ -20,7 +22,7 @@ module orris_ic_request_port
   input  logic [BANKS-1:0]              bank_ready,
   input  logic                          order_room,
   output logic                          issue,
-  output logic [BANK_WIDTH-1:0]         issue_bank,
+  output logic [BANKS-1:0]              issue_select,
   output logic [BANKS-1:0]              lane_valid,
   output logic [LANE_ADDR_WIDTH-1:0]    lane_addr,
   output logic [DOMAIN_WIDTH-1:0]       lane_domain
@@ -28,7 +30,7 @@ module orris_ic_request_port
 
   typedef struct packed {
     logic [DOMAIN_WIDTH-1:0]    domain;
-    logic [BANK_WIDTH-1:0]      bank;
+    logic [BANKS-1:0]           select;
     logic [LANE_ADDR_WIDTH-1:0] addr;
   } request_t;
 
@@ -38,6 +40,8 @@ module orris_ic_request_port
   logic [FETCH_ADDR_WIDTH-1:0] copy_b_addr;
   logic [DOMAIN_WIDTH-1:0]     copy_a_domain;
   logic [DOMAIN_WIDTH-1:0]     copy_b_domain;
+  logic [BANKS-1:0]            copy_a_select;
+  logic [BANKS-1:0]            ready;
   logic                        accepted;
   logic                        mismatch;
   request_t                    incoming;
@@ -50,7 +54,8 @@ module orris_ic_request_port
   logic                        load_second;
   logic                        accept_now;
   logic                        ready_next;
-  logic [BANKS-1:0]            head_select;
+  logic                        ready_if_issue;
+  logic                        ready_if_none;
 
   // Input registers
   always_ff @(posedge clk) begin
@@ -60,6 +65,18 @@ module orris_ic_request_port
     copy_b_addr <= core_addr[2*FETCH_ADDR_WIDTH-1:FETCH_ADDR_WIDTH];
     copy_a_domain <= core_domain[DOMAIN_WIDTH-1:0];
     copy_b_domain <= core_domain[2*DOMAIN_WIDTH-1:DOMAIN_WIDTH];
+    copy_a_select <= BANKS'(1) << core_addr[8:6];
+  end
+
+  // Bank ready levels
+  // A level seen a cycle late is safe, because a bank that closes its lanes
+  // still takes every request sent within its quiet window.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= bank_ready;
+    end
   end
 
   assign accept_now = core_valid[0] & core_ready;
@@ -85,14 +102,14 @@ module orris_ic_request_port
 
   // Lane fields of copy A
   assign incoming.addr = {copy_a_addr[39:14], copy_a_addr[13:9], copy_a_addr[5]};
-  assign incoming.bank = copy_a_addr[8:6];
+  assign incoming.select = copy_a_select;
   assign incoming.domain = copy_a_domain;
 
   // Issue from the oldest waiting request
   assign head = (skid_count != 2'd0) ? skid[0] : incoming;
   assign head_valid = (skid_count != 2'd0) | accepted;
-  assign issue_bank = head.bank;
-  assign issue = head_valid & credit_available[head.bank] & bank_ready[head.bank] & order_room;
+  assign issue_select = head.select;
+  assign issue = head_valid & ((head.select & credit_available & ready) != '0) & order_room;
 
   // Skid
   assign skid_count_next = skid_count + {1'b0, accepted} - {1'b0, issue};
@@ -118,7 +135,14 @@ module orris_ic_request_port
 
   // Ready promises room for one more request, counting the one accepted now,
   // because the next acceptance lands before this cycle's state is seen again.
-  assign ready_next = ports_open & ((skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~accept_now));
+  // Both outcomes are worked out before the issue is known.
+  function automatic logic room_after(input logic [1:0] count, input logic accepting);
+    return (count == 2'd0) | ((count == 2'd1) & ~accepting);
+  endfunction
+
+  assign ready_if_none = room_after(skid_count + {1'b0, accepted}, accept_now);
+  assign ready_if_issue = room_after(skid_count + {1'b0, accepted} - 2'd1, accept_now);
+  assign ready_next = ports_open & (issue ? ready_if_issue : ready_if_none);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,13 +153,11 @@ module orris_ic_request_port
   end
 
   // Pair request register
-  assign head_select = BANKS'(1) << head.bank;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
     end else begin
-      lane_valid <= head_select & {BANKS{issue}};
+      lane_valid <= head.select & {BANKS{issue}};
     end
   end
 
