@@ -27,8 +27,10 @@ bench:
 early-bank: bank-place
 	signoff run signoff/orris_ic_bank.toml --early $(BANK_BUILD)/6_place.odb --out $(SIGNOFF_OUT)/early_bank
 
-early-top: top-synth
-	signoff run signoff/orris_ic.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_top
+# The top is checked after scan stitching, because before it the scan ports
+# drive nothing and their exceptions match no path.
+early-top: $(TOP_BUILD)/4_scan.odb
+	signoff run signoff/orris_ic.toml --early $(TOP_BUILD)/4_scan.odb --out $(SIGNOFF_OUT)/early_top
 
 # CI: the bench and the flow run side by side
 test-function: bench

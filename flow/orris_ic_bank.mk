@@ -91,10 +91,12 @@ $(BANK_BUILD)/reports/6_place_summary.txt: $(BANK_BUILD)/6_place_report.hash $(B
 	$(call bank_run,6_place_report,flow/common/report_timing.tcl,FLOW_REPORT_STAGE=6_place FLOW_REPORT_SDC=constraints/orris_ic_bank/func.sdc)
 	@cat $@
 
-# views for the top: abstract and one Liberty file per corner
+# views for the top: abstract and one Liberty file per corner (the typical one
+# serves signoff's typical corner and power)
 $(BANK_BUILD)/views/orris_ic_bank.lef: $(BANK_BUILD)/views.hash $(BANK_BUILD)/6_place.odb
 	@mkdir -p $(BANK_BUILD)/views
 	$(call bank_run,views_slow,flow/common/write_views.tcl,FLOW_VIEW_CORNER=slow)
+	$(call bank_run,views_typical,flow/common/write_views.tcl,FLOW_VIEW_CORNER=typical)
 	$(call bank_run,views_fast,flow/common/write_views.tcl,FLOW_VIEW_CORNER=fast)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-views bank-always

@@ -34,7 +34,7 @@ sdc = ["constraints/orris_ic/jtag.sdc"]
 name = "orris_ic_bank"
 lef = "build/orris_ic_bank/views/orris_ic_bank.lef"
 gds = "build/orris_ic_bank/6_final.gds"
-lib = { slow = "build/orris_ic_bank/views/orris_ic_bank_slow.lib", fast = "build/orris_ic_bank/views/orris_ic_bank_fast.lib" }
+lib = { slow = "build/orris_ic_bank/views/orris_ic_bank_slow.lib", typical = "build/orris_ic_bank/views/orris_ic_bank_typical.lib", fast = "build/orris_ic_bank/views/orris_ic_bank_fast.lib" }
 
 # SRAMs inside the bank, with our own models
 [[macro]]

@@ -18,7 +18,7 @@ define_corners {*}$corners
 source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
 foreach corner $corners {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $::env(FLOW_VT) {
     foreach name {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz
                   SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {

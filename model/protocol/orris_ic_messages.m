@@ -94,7 +94,7 @@ var
   fill_buffer: fill_buffer_t;
 
 
--- Helpers
+-- Functions
 
 function usable(w: way_t): boolean;
 begin

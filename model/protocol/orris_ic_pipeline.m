@@ -128,7 +128,7 @@ begin
 end;
 
 
--- Helpers
+-- Functions
 
 function usable(w: way_t): boolean;
 begin

@@ -1,0 +1,8 @@
+# Orris-IC top, BIST run
+# The BIST side of the SRAM muxes is selected inside the banks, whose views
+# carry no mode, so the top is timed here as in functional mode.
+set clk_period 943
+set scan_shift 0
+set test_mode 0
+set tap_active 0
+source [file join [file dirname [info script]] common.sdc]

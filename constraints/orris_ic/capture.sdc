@@ -1,0 +1,6 @@
+# Orris-IC top, scan capture at speed
+set clk_period 943
+set scan_shift 0
+set test_mode 1
+set tap_active 0
+source [file join [file dirname [info script]] common.sdc]

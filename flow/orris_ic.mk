@@ -1,0 +1,99 @@
+# Top level flow, included by the top Makefile and run from the repository root
+#
+# File dates mean nothing in a fresh checkout, so each stage keeps a hash of its
+# inputs' contents and settings. The hash file is rewritten only when that hash
+# changes, and a stage reruns when its hash file or the previous database is
+# newer than its own output.
+
+TOP_BUILD := build/orris_ic
+TOP_THREADS := 4
+TOP_VT := RVT LVT
+TOP_BANK_VIEWS ?= build/orris_ic_bank/views
+
+TOP_RTL := rtl/orris_ic_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+           $(sort $(wildcard rtl/top/*.sv)) rtl/orris_ic.sv
+TOP_SDC := $(wildcard constraints/orris_ic/*.sdc)
+TOP_BANK_LIB := $(TOP_BANK_VIEWS)/orris_ic_bank_slow.lib
+TOP_BANK_LEF := $(TOP_BANK_VIEWS)/orris_ic_bank.lef
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis is kept to the DFFHQN flops.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS_WORK := $(abspath $(TOP_BUILD)/synth)
+TOP_ORFS_NETLIST := $(TOP_ORFS_WORK)/results/asap7/orris_ic/base/1_2_yosys.v
+TOP_TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
+
+TOP_ENV := FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_BANK_VIEWS=$(TOP_BANK_VIEWS) FLOW_THREADS=$(TOP_THREADS) \
+           FLOW_VT="$(TOP_VT)" FLOW_NETLIST=$(TOP_BUILD)/1_synth.v FLOW_SDC=constraints/orris_ic/func.sdc \
+           TMPDIR=/tmp
+TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
+
+# stage stamps
+# $(1) stage, $(2) input files, $(3) settings that are not in a file
+define top_stamp
+$(TOP_BUILD)/$(1).hash: top-always
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+endef
+
+# $(1) stage, $(2) script
+define top_run
+	@echo "top $(1): running"
+	@start=$$(date +%s); \
+	if ! $(TOP_ENV) $(TOP_OPENROAD) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -30 $(TOP_BUILD)/logs/$(1).log; echo "top $(1): FAILED, see $(TOP_BUILD)/logs/$(1).log"; exit 1; fi; \
+	echo "top $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+TOP_COMMON := flow/orris_ic/load.tcl flow/orris_ic/settings.tcl $(TOP_SDC) $(TOP_BANK_LIB) $(TOP_BANK_LEF)
+
+$(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/orris_ic/config.mk $(TOP_BANK_LIB),$(TOP_DONT_USE) $(TOP_VT) $(TOP_THREADS) $(TOP_TOOLS)))
+$(eval $(call top_stamp,2_floorplan,$(TOP_COMMON) flow/orris_ic/floorplan.tcl,$(TOP_VT)))
+$(eval $(call top_stamp,3_pdn,$(TOP_COMMON) flow/orris_ic/pdn.tcl,$(TOP_VT)))
+$(eval $(call top_stamp,4_scan,$(TOP_COMMON) flow/orris_ic/scan.tcl,$(TOP_VT)))
+$(eval $(call top_stamp,5_place,$(TOP_COMMON) flow/orris_ic/place.tcl,$(TOP_VT)))
+
+# synthesis by ORFS, with every bank a black box read from its slow view
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
+	@echo "top 1_synth: running"
+	@rm -rf $(TOP_ORFS_WORK)
+	@start=$$(date +%s); \
+	if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp make -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/orris_ic/config.mk) WORK_HOME=$(TOP_ORFS_WORK) \
+	    BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) NUM_CORES=$(TOP_THREADS) ASAP7_USE_VT="$(TOP_VT)" \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_RTL_FILES="$(abspath $(TOP_RTL))" \
+	    do-yosys-canonicalize do-yosys > $(TOP_BUILD)/logs/1_synth.log 2>&1; then \
+	  tail -30 $(TOP_BUILD)/logs/1_synth.log; echo "top 1_synth: FAILED, see $(TOP_BUILD)/logs/1_synth.log"; exit 1; fi; \
+	echo "top 1_synth: done in $$(( $$(date +%s) - start )) s"
+	@cp $(TOP_ORFS_WORK)/reports/asap7/orris_ic/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
+	@cp $(TOP_ORFS_NETLIST) $@
+
+# our own stages
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.hash $(TOP_BUILD)/1_synth.v
+	$(call top_run,2_floorplan,flow/orris_ic/floorplan.tcl)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash $(TOP_BUILD)/2_floorplan.odb
+	$(call top_run,3_pdn,flow/orris_ic/pdn.tcl)
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.hash $(TOP_BUILD)/3_pdn.odb
+	$(call top_run,4_scan,flow/orris_ic/scan.tcl)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.hash $(TOP_BUILD)/4_scan.odb
+	$(call top_run,5_place,flow/orris_ic/place.tcl)
+
+# floorplan and scan targets on the placed database
+$(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_BUILD)/5_place.odb scripts/check_floorplan_top.tcl
+	@if ! $(TOP_ENV) CHECK_ODB=$(TOP_BUILD)/5_place.odb $(TOP_OPENROAD) scripts/check_floorplan_top.tcl \
+	    > $(TOP_BUILD)/logs/check_floorplan.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(TOP_BUILD)/logs/check_floorplan.log; tail -5 $(TOP_BUILD)/logs/check_floorplan.log; \
+	  echo "top check_floorplan: FAILED"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(TOP_BUILD)/logs/check_floorplan.log > $@
+	@cat $@
+
+.PHONY: top-synth top-floorplan top-place top-always
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/reports/check_floorplan.txt
+top-always:

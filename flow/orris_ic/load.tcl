@@ -1,0 +1,45 @@
+# Shared start of every top stage: settings, libraries, bank views and the previous database
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD_DIR)
+set bank_views $::env(FLOW_BANK_VIEWS)
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $::env(FLOW_THREADS)
+
+# libraries, slow corner
+source $platform/liberty_suppressions.tcl
+set lib_dir $platform/lib/NLDM
+foreach vt $::env(FLOW_VT) {
+  foreach name {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz
+                SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_SS_nldm] $name]
+  }
+}
+read_liberty $bank_views/orris_ic_bank_slow.lib
+
+# the previous stage's database, or the netlist
+if {[info exists previous_stage]} {
+  read_db $build_dir/$previous_stage.odb
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(FLOW_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+  }
+  read_lef $bank_views/orris_ic_bank.lef
+  read_verilog $::env(FLOW_NETLIST)
+  link_design orris_ic
+}
+read_sdc $::env(FLOW_SDC)
+
+# wire estimates
+# Signal and clock nets are estimated on M5. The long spine wires run on M5
+# and M7, and the platform's defaults have 1.7 (signal) and 2.7 (clock) times
+# M5's resistance, which made repair_design add 17% more repeaters.
+source $platform/setRC.tcl
+set_wire_rc -signal -layer M5
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,78 @@
+# Orris-IC top placement: port buffers, repair and legal placement after the scan stage's global placement
+
+set previous_stage 4_scan
+source [file join [file dirname [info script]] load.tcl]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Clocks stay ideal until the trunk is built. Every clk sink, top register and
+# bank clock pin alike, is taken to see the same arrival. That stands for the
+# planned tree, in which the top registers are balanced to the bank registers,
+# because the bank views come from the placed bank and hold no insertion delay.
+
+# port buffers
+# buffer_ports passes over inputs under case analysis, so those get theirs by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach name {scan_en test_mode trst_n} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm $name] getNet] getName] \
+    -buffer_name ${name}_input -net_name ${name}_buffered
+}
+
+# channels open to repeaters
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+# repair and legal placement
+proc elapsed {step started} {
+  puts "place: $step took [expr {[clock seconds] - $started}] s"
+}
+set started [clock seconds]
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+puts "place: after repair_design, wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]"
+elapsed repair_design $started
+
+set started [clock seconds]
+repair_timing -setup -setup_margin 0
+elapsed repair_timing $started
+
+write_db $build_dir/5_place_repaired.odb
+
+# The head band and L2 groups have done their work in global placement and
+# repair, and they go before legalization, because the legalizer and
+# check_placement disagree about a group's edge row (DPL-0008) and sign-off runs
+# check_placement. scripts/check_floorplan_top.tcl finds the members again.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# Repeaters that repair_design put on a route's corner over a bank are moved
+# to the nearest rows (a channel, the spine or the head band), which can be
+# more than half a bank away, so the search reaches 250 um each way.
+set started [clock seconds]
+detailed_placement -max_displacement {250 250}
+elapsed "detailed placement" $started
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+  > $reports/5_place_setup.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/5_place_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/5_place_hold.rpt
+set file [open $reports/5_place_summary.rpt w]
+puts $file "wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]"
+close $file
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_cell_usage
+
+write_db $build_dir/5_place.odb

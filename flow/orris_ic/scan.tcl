@@ -1,0 +1,244 @@
+# Orris-IC top scan insertion: scan flops, global placement, chains stitched by location
+
+set previous_stage 3_pdn
+source [file join [file dirname [info script]] load.tcl]
+
+# clock root of a pin: the port reached back through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  global block
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# driver of a net seen through buffers and inverters: a port name or a register
+proc data_source {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list register $inst]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# registers to scan
+# Every clk register of a kit flop with a scan twin is rebuilt as that twin
+# under its own name, because swapMaster refuses masters with more pins. TAP
+# registers (tck, asynchronous reset) stay out. So do synchronizer first stages,
+# whose D comes from an asynchronous port or another clock, since a chain must
+# not end on one.
+set scan_map [dict create {*}$scan_flops]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scanned {}
+set left_out {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_map $master]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ne "clk"} {
+    dict lappend left_out "clock $root" [$inst getName]
+    continue
+  }
+  set source [data_source [[$inst findITerm D] getNet]]
+  if {([lindex $source 0] eq "port" && [lindex $source 1] in $asynchronous_inputs) ||
+      ([lindex $source 0] eq "register" && [clock_root [[lindex $source 1] findITerm CLK]] ne "clk")} {
+    dict lappend left_out "synchronizer first stage" [$inst getName]
+    continue
+  }
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_map $master]] $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_en_net
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
+  lappend scanned $flop
+}
+global_connect
+puts "scan: [llength $scanned] registers swapped"
+dict for {reason names} $left_out {
+  puts "scan: [llength $names] left out ($reason): [lrange $names 0 3]"
+}
+
+# global placement, whose result also orders the chains
+# It is not timing driven: with the two placement groups, the timing-driven
+# mode diverged in the l2_end group (GPL-0305).
+global_placement -density $place_density
+
+# chains
+# Registers are split north to south into four bands of two chains each, one per
+# bank row. Within a band the west half joins the west bank and the east half the
+# east bank. Each chain is ordered backwards from its bank's scan_in[0] pin by
+# nearest neighbour, so that it ends beside the bank it joins.
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set located {}
+foreach inst $scanned {
+  lassign [centre_of $inst] x y
+  lappend located [list $inst $x $y]
+}
+set located [lsort -real -decreasing -index 2 $located]
+set total [llength $located]
+set segments {}
+for {set row 0} {$row < $scan_chains / 2} {incr row} {
+  set first [expr {round(2 * $row * $total / double($scan_chains))}]
+  set middle [expr {round((2 * $row + 1) * $total / double($scan_chains))}]
+  set last [expr {round((2 * $row + 2) * $total / double($scan_chains))}]
+  set band [lsort -real -index 1 [lrange $located $first [expr {$last - 1}]]]
+  dict set segments $row [lrange $band 0 [expr {$middle - $first - 1}]]
+  dict set segments [expr {$row + $scan_chains / 2}] [lrange $band [expr {$middle - $first}] end]
+}
+
+proc connect_pin {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc new_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+set latch_master [[ord::get_db] findMaster $lockup_latch]
+set description [open $build_dir/scan_chains.txt w]
+puts $description "# Generated by flow/orris_ic/scan.tcl: top scan chains in shift order"
+puts $description "# Every SDFH register inverts (SI to QN). Lockup latches (DLLx1) are transparent while clk is low."
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bank [$block findInst u_bank$chain]
+  set bank_entry [$bank findITerm "scan_in\[0\]"]
+  lassign [centre_of $bank_entry] x y
+  set pending [dict get $segments $chain]
+  set order {}
+  while {[llength $pending]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $pending {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    set order [linsert $order 0 [lindex $item 0]]
+    lassign [lrange $item 1 2] x y
+  }
+
+  # top segment, with a lockup latch wherever the clock net changes and at its end
+  set elements {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set clock ""
+  set latches 0
+  foreach inst [concat $order END] {
+    set next_clock [expr {$inst eq "END" ? "" : [[$inst findITerm CLK] getNet]}]
+    if {$clock ne "" && $next_clock ne $clock} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      $latch setLocation [[$previous getBBox] xMin] [[$previous getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect $clock
+      set net [new_net "scan_lockup_${chain}_$latches"]
+      [$latch findITerm Q] connect $net
+      lappend elements [$latch getName]
+      incr latches
+    }
+    if {$inst eq "END"} break
+    connect_pin [$inst findITerm SI] $net
+    set net [[$inst findITerm QN] getNet]
+    set clock $next_clock
+    set previous $inst
+    lappend elements [$inst getName]
+  }
+
+  # bank chains in series, joined at the bank's edge
+  for {set index 0} {$index < 16} {incr index} {
+    connect_pin [$bank findITerm "scan_in\[$index\]"] $net
+    set out [$bank findITerm "scan_out\[$index\]"]
+    if {[$out getNet] eq "NULL"} {
+      $out connect [new_net "u_bank${chain}_scan_out_$index"]
+    }
+    set net [$out getNet]
+    lappend elements "u_bank$chain/scan_in\[$index\]:scan_out\[$index\]"
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  $port disconnect
+  $port connect $net
+  puts $description "chain $chain scan_in\[$chain\] scan_out\[$chain\] registers [llength $order] latches $latches"
+  puts $description [join $elements \n]
+  puts "scan: chain $chain has [llength $order] top registers and $latches lockup latches before u_bank$chain"
+}
+close $description
+
+# ties left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || $output eq ""} {
+    odb::dbInst_destroy $inst
+  } elseif {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+write_db $build_dir/4_scan.odb

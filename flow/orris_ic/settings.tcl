@@ -1,0 +1,52 @@
+# Orris-IC top: settings of our own flow stages
+
+# floorplan
+set spine_width 80.0
+set head_band_height 30.0
+set channel_height 8.0
+# The placer charges every group with the fixed-cell area of the whole design
+# (6,852 um2 of taps here), and a 30 um tall L2 group diverged (GPL-0305).
+set l2_end_height 100.0
+set bank_halo 1.08
+set tap_distance 25
+
+# pins
+set pin_length 0.4
+# Response pins alternate M5 and M7, so each layer has one every 0.192 um.
+set response_pin_pitch 0.096
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+
+# power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+set grid_rail_width 0.018
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+}
+set bump_strap_width 1.6
+set bump_strap_spacing 3.2
+
+# scan
+set scan_chains 8
+set asynchronous_inputs {rst_n}
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.55
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
