@@ -46,8 +46,9 @@ test:
 	echo "test: flow exit $$flow_status, function exit $$function_status"; \
 	[ $$flow_status -eq 0 ] && [ $$function_status -eq 0 ]
 
-# the top reads the placed bank's views
-$(TOP_BUILD)/1_synth.hash: bank-views
+# the top reads the placed bank's views, so its stamps wait for them
+$(TOP_BUILD)/1_synth.hash $(TOP_BUILD)/2_floorplan.hash $(TOP_BUILD)/3_pdn.hash: bank-views
+$(TOP_BUILD)/4_scan.hash $(TOP_BUILD)/5_place.hash: bank-views
 
 # layout pictures for the README, drawn from the placed databases
 pictures: bank-place top-place
