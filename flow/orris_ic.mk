@@ -11,8 +11,10 @@ TOP_THREADS := 4
 # routing takes most of their time.
 TOP_LATE_THREADS := 8
 TOP_VT := RVT LVT
-# The top is placed against the placed bank's views, whose clocks are ideal like
-# the top's own at that point. The tree and routing read the routed bank's views.
+# Synthesis, floorplan and scan read the placed bank's views, so that CI can run
+# them early. Placement and every later stage read the routed bank's views,
+# because the placed views give the bank's outputs a negative clock-to-output
+# delay against an ideal top clock.
 TOP_PLACE_VIEWS := build/orris_ic_bank/views_place
 TOP_BANK_VIEWS := build/orris_ic_bank/views
 
@@ -33,7 +35,7 @@ TOP_TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 
 TOP_ENV := FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
            FLOW_LOAD=flow/orris_ic/load.tcl FLOW_COMMON_DIR=flow/common FLOW_DESIGN_DIR=flow/orris_ic \
-           FLOW_VT="$(TOP_VT)" FLOW_NETLIST=$(TOP_BUILD)/1_synth.v FLOW_SDC=constraints/orris_ic/func.sdc \
+           FLOW_VT="$(TOP_VT)" FLOW_NETLIST=$(TOP_BUILD)/1_synth.v FLOW_SDC=constraints/orris_ic/flow.sdc \
            TMPDIR=/tmp
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
@@ -61,17 +63,17 @@ $(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/orris_ic/config.mk $(TOP_PLACE_V
 $(eval $(call top_stamp,2_floorplan,$(TOP_COMMON) flow/orris_ic/floorplan.tcl,$(TOP_VT)))
 $(eval $(call top_stamp,3_pdn,$(TOP_COMMON) flow/orris_ic/pdn.tcl,$(TOP_VT)))
 $(eval $(call top_stamp,4_scan,$(TOP_COMMON) flow/orris_ic/scan.tcl,$(TOP_VT)))
-$(eval $(call top_stamp,5_place,$(TOP_COMMON) flow/orris_ic/place.tcl,$(TOP_VT)))
 TOP_LATE := $(TOP_COMMON) flow/orris_ic/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_LEF)
-$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,5_place,$(TOP_LATE) flow/orris_ic/place.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT)))
+$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/lockups.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final_gds,flow/common/gds.mk build/orris_ic_bank/10_final.gds,$(TOP_VT)))
 $(eval $(call top_stamp,views,$(TOP_LATE) flow/common/mode_sdc.tcl,$(TOP_VT)))
-TOP_PLACE_STAGES := 1_synth 2_floorplan 3_pdn 4_scan 5_place
-TOP_LATE_STAGES := 6_cts 7_grt 8_route 8_eco 9_final 9_final_gds views
+TOP_PLACE_STAGES := 1_synth 2_floorplan 3_pdn 4_scan
+TOP_LATE_STAGES := 5_place 6_cts 7_grt 8_route 8_eco 9_final 9_final_gds views
 
 # synthesis by ORFS, with every bank a black box read from its slow view
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
@@ -99,7 +101,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.hash $(TOP_BUILD)/3_pdn.odb
 	$(call top_run,4_scan,$(TOP_PLACE_VIEWS),,flow/orris_ic/scan.tcl)
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.hash $(TOP_BUILD)/4_scan.odb
-	$(call top_run,5_place,$(TOP_PLACE_VIEWS),,flow/orris_ic/place.tcl)
+	$(call top_run,5_place,$(TOP_BANK_VIEWS),,flow/orris_ic/place.tcl)
 
 # clock trees, routing and the final database
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.hash $(TOP_BUILD)/5_place.odb

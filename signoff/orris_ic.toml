@@ -110,7 +110,7 @@ reason = "the IEEE 1149.1 test reset clears the TAP controller and its registers
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches end every top scan segment and sit at every change of clock branch in a segment, as the scan stage stitches them"
+reason = "DLLx3 lockup latches end every top scan segment, added by the scan stage, and sit at every change of register band in a segment, added by the clock tree stage once the bands are known"
 
 # The bump feed points for power and ir are written by the grid stage
 # (flow/orris_ic/pdn.tcl) and committed beside this file.

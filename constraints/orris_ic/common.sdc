@@ -21,12 +21,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Mode pins
+# The flow's own constraints (flow.sdc) leave scan_en and test_mode free.
+if {![info exists mode_pins_free]} {
+  set mode_pins_free 0
+}
 # scan_en is tied low on the tester outside shift, the one mode that moves the chains
-if {!$scan_shift} {
+if {!$scan_shift && !$mode_pins_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 # test_mode opens every clock gate in shift and capture and is tied low elsewhere
-set_case_analysis $test_mode [get_ports test_mode]
+if {!$mode_pins_free} {
+  set_case_analysis $test_mode [get_ports test_mode]
+}
 # Outside jtag mode the board holds the TAP in reset, so the release of
 # trst_n is timed in jtag mode alone
 if {!$tap_active} {

@@ -168,6 +168,7 @@ dict for {band iterms} $bands {
   lappend core_nets [$net getName]
   puts "cts: band $band holds [llength $iterms] top registers"
 }
+source [file join [file dirname [info script]] lockups.tcl]
 set tck_net [[$block findBTerm tck] getNet]
 set_cts_config -wire_unit 20 -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter

@@ -18,7 +18,6 @@ set clock_cluster_size 40
 set clock_cluster_diameter 60
 set hold_margin 10
 
-
 # clock reports
 set clock_sink_kinds {register {[A-Z]*} bank {orris_ic_bank}}
 
@@ -26,7 +25,6 @@ set clock_sink_kinds {register {[A-Z]*} bank {orris_ic_bank}}
 set route_adjustment 0.25
 
 # fill
-set tap_cell TAPCELL_ASAP7_75t_$flavour
 # Each threshold flavour's rows take fillers of their own flavour.
 set fill_cells {}
 foreach vt $::env(FLOW_VT) {

@@ -56,15 +56,16 @@ foreach inst [$block getInsts] {
 # Beside the banks only the spine keeps rows, so the channels between banks
 # stay free for the west-edge wires and no cell is stranded there. The rows on
 # the die's south and north edges go too, since half of their outer rail would
-# lie outside the die. So does the row whose top rail lies under the north pins,
-# because pdngen stops the M5 straps short of those pins and the rail is fed
-# only from its ends.
+# lie outside the die. So do the rows whose rail lies under the north or south
+# pins, because pdngen stops the M5 straps short of those pins: the south VDD
+# rail at 0.27 um was fed by 4 stacks over 78 um, and a port buffer there had
+# the top's worst IR drop.
 set site_width 0.054
 set row_x0 [snap_up [expr {$spine_x0 + $bank_halo}] $site_width]
 set row_sites [expr {int(floor(($spine_x1 - $bank_halo - $row_x0) / $site_width))}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == 0 || [$box yMax] > [um [expr {$die_height - $pin_length}]]} {
+  if {[$box yMin] < [um $pin_length] || [$box yMax] > [um [expr {$die_height - $pin_length}]]} {
     odb::dbRow_destroy $row
     continue
   }
@@ -77,7 +78,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [um $row_x0] $y $orient HORIZONTAL $row_sites [$site getWidth]
 }
 tapcell -distance $tap_distance \
-  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $bank_halo -halo_width_y $bank_halo
 
 # port register groups

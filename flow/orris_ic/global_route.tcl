@@ -1,8 +1,9 @@
-# Orris-IC top global route: routes, then hold repair on placement estimates
+# Orris-IC top global route: routes, then setup and hold repair on placement estimates
 #
 # Repair on global-route parasitics reroutes the changed nets after every move,
 # and on this die each reroute took long enough that repair_design had not
-# finished after 17 minutes. Setup is left to the ECO stage's threshold swaps.
+# finished after 17 minutes. Repair therefore runs on placement estimates,
+# inside an incremental route.
 
 set ::clock_tree_built 1
 set previous_stage 6_cts
@@ -14,17 +15,25 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 pin_access
-global_route -congestion_iterations 20 -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -verbose
+# Resistance-aware layer assignment moves the critical nets up. Without it the
+# response chain's 131 um row steps ran mostly on M2 to M4.
+global_route -congestion_iterations 20 -congestion_report_file $build_dir/reports/${stage}_congestion.rpt \
+  -resistance_aware -verbose
 
 estimate_parasitics -global_routing
 puts "global route: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
 
-# hold
+# setup and hold
+# On a trial top the global route estimate read up to 53 ps of setup misses on
+# 237 endpoints after placement had met them with 50 ps to spare, so setup
+# repair aims 20 ps above zero.
+set setup_margin 20
 estimate_parasitics -placement
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {250 250}
-global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion_hold.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/${stage}_congestion_hold.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -43,12 +43,13 @@ if {[info exists previous_stage]} {
 read_sdc $::env(FLOW_SDC)
 
 # wire estimates
-# Signal nets are estimated on M5 and clock nets on M7, where the top's clock is
-# routed. The long spine wires run on M5 and M7, and the platform's defaults have
-# 1.7 (signal) and 2.7 (clock) times M5's resistance, which made repair_design add
-# 17% more repeaters.
+# Clock nets are estimated on M7, where the top's clock is routed. Signal nets
+# take M5's capacitance with 24 ohm/um, the resistance that the routed top's
+# response chain nets had in its SPEF (131 um, about 3.2 kohm), since the router
+# puts much of the long spine wiring on M2 to M4. The platform's default signal
+# wire (32 ohm/um) made repair_design add 17% more repeaters.
 source $platform/setRC.tcl
-set_wire_rc -signal -layer M5
+set_wire_rc -signal -resistance 0.024 -capacitance 0.171593
 set_wire_rc -clock -layer M7
 
 set block [ord::get_db_block]

@@ -58,7 +58,100 @@ add_pdn_stripe -grid bank -layer M7 -width [dict get $bank_m7_strap width] \
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank -layers {M7 M8}
 
+# pin access
+# pdngen keeps its spacing from a signal pin, but not from the track and via
+# landings that the router needs to reach it, so straps ended flush beside the
+# north and south pins and the edge M6 straps ran over them. That room is given
+# to pdngen as obstructions on the pin's layer and the routing layers next to
+# it, and they are removed again after pdngen.
+set die_bottom [$die yMin]
+set die_top [$die yMax]
+set min_level [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set max_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set reach [expr {round($pin_via_reach * $dbu)}]
+set access_obstructions {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$y0 == $die_bottom} {
+        set y1 [expr {$y1 + $reach}]
+      } elseif {$y1 == $die_top} {
+        set y0 [expr {$y0 - $reach}]
+      } else {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set level [$layer getRoutingLevel]
+      lappend access_obstructions [odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
+        if {$neighbour < $min_level || $neighbour > $max_level} continue
+        lappend access_obstructions [odb::dbObstruction_create $block [$tech findRoutingLayer $neighbour] \
+          [expr {$centre - $reach}] $y0 [expr {$centre + $reach}] $y1]
+      }
+    }
+  }
+}
+puts "pin access: [llength $access_obstructions] obstructions"
+
 pdngen
+
+foreach obstruction $access_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# unlanded M7-M8 vias
+# The core grid's M7 straps in the channel above u_bank2 and u_bank6 start
+# 25 nm inside an M8 strap, and the core and bank M7-M8 connects both fill that
+# overlap, narrower than a V7 cut, with cuts that stick out of their pads.
+# Such vias are removed, since each of those straps has full vias elsewhere.
+set unlanded_vias {}
+foreach via [$block getVias] {
+  set cuts {}
+  set pads {M7 {} M8 {}}
+  foreach shape [$via getBoxes] {
+    set name [[$shape getTechLayer] getName]
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$name eq "V7"} {
+      lappend cuts $rect
+    } elseif {$name in {M7 M8}} {
+      dict lappend pads $name $rect
+    }
+  }
+  foreach cut $cuts {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    foreach name {M7 M8} {
+      set inside 0
+      foreach pad [dict get $pads $name] {
+        lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+        if {$pad_x0 <= $cut_x0 && $pad_y0 <= $cut_y0 && $pad_x1 >= $cut_x1 && $pad_y1 >= $cut_y1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        dict set unlanded_vias [$via getName] 1
+      }
+    }
+  }
+}
+set unlanded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [dict exists $unlanded_vias [$via getName]]} {
+        lappend unlanded $box
+      }
+    }
+  }
+}
+foreach box $unlanded {
+  odb::dbSBox_destroy $box
+}
+puts "unlanded M7-M8 vias removed: [llength $unlanded] of types [dict keys $unlanded_vias]"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -6,8 +6,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Clocks stay ideal until the trunk is built. Every clk sink, top register and
 # bank clock pin alike, is taken to see the same arrival. That stands for the
-# planned tree, in which the top registers are balanced to the bank registers,
-# because the bank views come from the placed bank and hold no insertion delay.
+# planned tree, in which the top registers are balanced to the bank registers:
+# against an ideal clock the routed bank's views leave out its insertion at
+# launch and take it off at capture. On the last routed top this read the bank
+# outputs 25 ps late and the bank inputs 11 ps early.
 
 # port buffers
 # buffer_ports passes over inputs under case analysis, so those get theirs by name.
@@ -16,6 +18,47 @@ foreach name {scan_en test_mode trst_n} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm $name] getNet] getName] \
     -buffer_name ${name}_input -net_name ${name}_buffered
 }
+
+# tie cells
+# Synthesis left one TIELO for every row-3 merge step's unused input (1,157
+# loads across the spine, 10.7 ns of slew) and one TIEHI for the unused set
+# pins, so every load gets a tie cell of its own.
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
+
+# response chain repeaters
+# Each row step of a response merge is an AO221 that drives 131 um of spine to
+# the step above (110 um from the top row to the response register). Placement
+# repair sized them to AO221x2 and left 100 to 120 ps a step, so every chain net
+# gets a repeater beside its driver.
+set repeater_master [[ord::get_db] findMaster $response_repeater]
+set repeaters 0
+foreach net [$block getNets] {
+  if {![regexp {^g_pair\\?\[\d\\?\]\.u_response_merge\.chain_(data|parity|error)} [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+  set name response_repeater_$repeaters
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation {*}[[$driver getInst] getLocation]
+  $repeater setPlacementStatus PLACED
+  incr repeaters
+}
+puts "place: $repeaters response chain repeaters"
 
 # repair and legal placement
 proc elapsed {step started} {
@@ -28,8 +71,10 @@ estimate_parasitics -placement
 puts "place: after repair_design, wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]"
 elapsed repair_design $started
 
+# The margin stands for what routing adds to the long spine nets over their
+# estimates.
 set started [clock seconds]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $place_setup_margin
 elapsed repair_timing $started
 
 write_db $build_dir/5_place_repaired.odb
@@ -50,6 +95,15 @@ foreach group [$block getGroups] {
 set started [clock seconds]
 detailed_placement -max_displacement {250 250}
 elapsed "detailed placement" $started
+
+# Slew misses remain after timing repair and legalization (2,128 pins on the
+# trial before the tie cells were split), so the legal placement gets a second
+# repair_design.
+set started [clock seconds]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+elapsed "second repair_design" $started
 check_placement -verbose
 
 # reports

@@ -9,6 +9,9 @@ set channel_height 8.0
 set l2_end_height 100.0
 set bank_halo 1.08
 set tap_distance 25
+# The bank's tap master, so that sign-off's well check, which knows the taps by
+# the masters that the top places, also counts the taps inside the banks.
+set tap_cell TAPCELL_ASAP7_75t_L
 
 # pins
 set pin_length 0.4
@@ -33,6 +36,10 @@ set bank_m7_strap {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
 set bump_strap_width 1.6
 set bump_strap_spacing 0.9
 set bump_strap_pitch 5.0
+# Edge pins keep room for a via anywhere on them: half of the longest pad that
+# lands on an M5 or M7 pin (VIA56 and VIA67, 0.054 um), to which pdngen adds
+# its 0.072 um wide-metal spacing.
+set pin_via_reach 0.027
 
 # scan
 set scan_chains 8
@@ -45,10 +52,14 @@ set scan_flops {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
-set lockup_latch DLLx1_ASAP7_75t_R
+# The latch at a top segment's end drives the wire to its bank's scan_in[0]
+# in half a cycle, which DLLx1 missed by 124 ps at global route.
+set lockup_latch DLLx3_ASAP7_75t_L
 
 # placement
 set place_density 0.55
+set place_setup_margin 50
+set response_repeater BUFx6f_ASAP7_75t_L
 
 # routing
 set min_routing_layer M2
