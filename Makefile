@@ -50,9 +50,11 @@ test:
 	echo "test: flow exit $$flow_status, function exit $$function_status"; \
 	[ $$flow_status -eq 0 ] && [ $$function_status -eq 0 ]
 
-# The top's stamps wait for the bank views that their stages read.
+# The top's stamps wait for the bank views whose contents they hash. The late
+# stages hash the placed views too, and in a clean build make reaches their
+# stamps before any placed-view target.
 $(foreach stage,$(TOP_PLACE_STAGES),$(TOP_BUILD)/$(stage).hash): bank-views-place
-$(foreach stage,$(TOP_LATE_STAGES),$(TOP_BUILD)/$(stage).hash): bank-views
+$(foreach stage,$(TOP_LATE_STAGES),$(TOP_BUILD)/$(stage).hash): bank-views bank-views-place
 $(TOP_BUILD)/9_final_gds.hash: bank-final
 
 # layout pictures for the README: the routed bank and the routed top

@@ -205,6 +205,46 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 222 (router)
      - not measured
      - :doc:`top_route`
+   * - top 10: placement against the routed bank views, 24 ohm/um, 50 ps margin
+     - placement
+     - -79.0 (before legalization)
+     - not recorded
+     - 1,376 under the margin
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`top_placement`
+   * - top 11: and response chain repeaters; tree, global route
+     - global route
+     - -110.0
+     - -12.0
+     - not counted
+     - -106.1 ps, hold repair 1,011 buffers
+     - 0
+     - not run
+     - not measured
+     - :doc:`top_placement`
+   * - top 12: and tie cells, DLLx3 lockups, second repair_design
+     - global route
+     - -52.8
+     - -2.9
+     - 237
+     - -105.2 ps, -0.53 ps after 1,011 hold buffers (estimate)
+     - 0
+     - not run
+     - not measured
+     - :doc:`top_placement`
+   * - top 13: commit cd68ecf, tree, global route with setup repair, detailed route, ECO, final
+     - final (GDS, SDC per mode); whole sign-off run
+     - -192.1
+     - -54.8
+     - 1,079 (sign-off, func SS)
+     - -52.4 ps at FF
+     - 0
+     - 2 (router)
+     - not measured
+     - :doc:`top_placement`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -218,4 +258,10 @@ the RTL and flow of the commit that adds ``orris_ic_response_row``, at 8 threads
 Bank runs 8 and 9 are the flow of commit 12e9420 (bank 9's sign-off figures are
 from ``runs/signoff.csv``). Top run 6 is commit 29b10d6, top run 7 commit
 a8821b4, both at 4 threads, and top runs 8 and 9 are commit e0c1559, at 4
-threads through placement and 8 after it.
+threads through placement and 8 after it. Top runs 10 to 12 were trials in a
+build folder of their own, on the flow as it was being written before commit
+cd68ecf; run 12 differs from cd68ecf only in the grid stage, the row under the
+south pins and the setup repair at global route. Top run 13 is commit
+cd68ecf, at 4 threads through placement and 8 after it. Every stage of both
+levels was also rebuilt from a clean checkout of 13cd8ec with the same figures
+(:doc:`clean_build`).

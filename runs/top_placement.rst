@@ -170,3 +170,104 @@ every n-well inside the eight banks (329 each, 2,632 in all) was read as
 untapped at the top, while the bank's own run passes. Rebuilt on the final GDS
 with both masters counted as taps, the check found 0. The top now places the
 LVT tap cell as well.
+
+Final run of the second pass
+============================
+
+Top run 13 is ``make top-final`` at commit cd68ecf, which holds every change
+above, at 4 threads through placement and 8 after it. Placement met with
+20.9 ps to spare (repair_timing 108 s). The tree stage added 39 lockup
+latches at band changes and put the top registers at 569 to 607 ps (mean
+591 ps) and the bank pins at 308 to 323 ps. Global routing converged to
+0 overflow with setup at -68.8 ps before repair and -51.8 ps (TNS -0.97 ns)
+after it, which took 84 buffers, 1,483 resized cells and 10 hold buffers.
+Detailed routing ran its 12 iterations in 4,037 s and left 2 shorts on M6 at
+the east edge of ``u_bank3``:
+
+.. code-block:: text
+
+   27344. 5831. 4280. 216. 124. 118. 105. 105. 101. 97. 89. 89. 2.
+
+Extraction then read what the estimates had not seen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (flow's own report, SS)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+   * - global route estimate, after repair
+     - -51.8
+     - -0.97
+     - -6.2
+   * - routed and extracted
+     - -200.5
+     - -81.8
+     - -52.1
+   * - after 1,730 threshold swaps
+     - -192.1
+     - -54.8
+     - -52.4
+
+The response words lead again. Each row step now has its repeater, but once
+routed the step after it took 132 to 162 ps instead of the 88 ps estimated,
+and the trunk reached ``u_bank3``'s clock pin at 369 ps instead of 323:
+
+.. code-block:: text
+
+    369.4 ^ u_bank3/clk (orris_ic_bank)
+    792.1 v u_bank3/lane_rsp_valid[0] (orris_ic_bank)
+   1034.2 v g_pair[0].u_response_merge.g_row[3].u_row/_249_/Y (AO221x2_ASAP7_75t_L)
+   1191.8 v g_pair[0].u_response_merge.g_row[2].u_row/_108_/Y (AO221x2_ASAP7_75t_L)
+   1380.5 v g_pair[0].u_response_merge.g_row[1].u_row/_108_/Y (AO221x2_ASAP7_75t_L)
+   1561.2 v g_pair[0].u_response_merge.g_row[0].u_row/_108_/Y (AO221x2_ASAP7_75t_L)
+   1616.9 v g_pair[0].u_response_merge.rsp_data[254]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   -192.1   slack (VIOLATED)
+
+The hold misses are input ports into the L2 fill head and scan inputs at FF
+(-52.4 ps at ``scan_in[3]``), where the routed tree came out later than at
+the tree stage (registers 559 to 667 ps, mean 607 ps). Repair on global-route
+parasitics, or the chain nets routed on M5 and above, are the next steps; the
+gap between estimate and extraction on the chain nets (about 60 ps a step) is
+still to be explained.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/orris_ic.toml --record`` on top run 13 passed 19
+checks, among them crossings, gatesim, power (385.7 mW on the workload),
+placement, grid and sdc. The DRC deck ran on 495 of the die's 2,475 windows in
+3,505 s and failed no rule that it judges, and the LVS wells now pass. The run
+ended ``SIGNOFF FAIL`` only because the pending list still held a ``drc`` row,
+which is now removed. The other open checks, each on its pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -192.1 ps at SS in func, capture, bist and jtag (1,079 of 11,388
+       endpoints), passing at TT and FF and in shift; hold -28.8 ps at FF in
+       func and -36.1 ps in shift
+   * - electrical
+     - 173 pins over the slew limit at SS (was 8,718), worst 594 ps
+   * - clocks
+     - port skew 55.9 ps at SS against 47.15 ps; clock slew 66.6 ps at TT on
+       10 pins
+   * - routing, lvs
+     - the router's 2 M6 shorts at ``u_bank3``, and 5 signal shorts at the
+       banks' spine edges
+   * - ir
+     - VDD 1.76% against 1.6% at workload, worst inside ``u_bank3`` (was
+       5.17% at the south edge)
+   * - macros, equiv, rtl, levels
+     - as before: the placed bank's abstract, the 128 rewired bank
+       ``scan_in`` pins, and the bank's open run
+
+Our own checks on the same databases: ``make layout-top`` passes every item
+now, with 47 lockup latches over 4 branches and 1.27% scan-only wire, and
+``make ir-top`` reads 1.46% (VDD) and 1.30% (VSS) at 1.25 times the BIST load
+(was 19.4% and 8.7%). Gate-level BIST (1,442 cycles), shift through all 8
+chains and the four-state reset check pass on the final netlists.

@@ -21,11 +21,16 @@ drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
 
 The design is not signed off. Both levels are routed and have their GDS, and
 each has had a whole sign-off run. The bank's is open on setup only (-32.7 ps).
-The top routes globally without overflow, ends detailed routing with 222
-violations at its edge pins, and misses setup by far (-515.5 ps at the
-sign-off command), since it has no setup repair after its clock tree yet (see
-Open items). RTL freeze is not declared, because the top's misses point at
-RTL changes in the response path. The specification is in [doc/](doc/index.rst): the
+The top now routes with 2 router violations left, and misses setup by
+192.1 ps at SS at the sign-off command (see Open items).
+
+RTL freeze is declared at commit a8821b4, the last commit that changed
+`rtl/`. The top's response misses, which had pointed at the RTL, came from its
+placement reading the placed bank's views and from the drive of the row steps,
+and both are the flow's to fix (runs/top_placement.rst). Later RTL changes need
+a reason from a report, a review finding or a failing test.
+
+The specification is in [doc/](doc/index.rst): the
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [integration notes](doc/integration.rst), the [review table](doc/design_review.rst)
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
@@ -34,8 +39,12 @@ and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 
 ## Targets and results
 
-Every figure below comes from the RTL, bench and flow of commit e0c1559 (later commits changed documents, `signoff/pending`, the top's crossing entries and the pictures target only). The
-bank flow ran at 8 threads, the top at 4 through placement and 8 after it.
+The bank's figures come from the RTL, bench and flow of commit e0c1559, which
+the bank flow has kept since, and were rebuilt unchanged from a clean checkout
+of 13cd8ec. The top's come from commit cd68ecf (top run 13); later commits
+changed documents, `signoff/pending`, generated descriptions, the layout
+picture and the order of the Makefile's stamps only. The bank flow ran at 8 threads,
+the top at 4 through placement and 8 after it.
 "Sign-off" figures come from `signoff run --record` at each level
 (`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
 final databases, and "placed" figures from `make top-place`. Timing is at SS
@@ -52,25 +61,25 @@ typical-only arcs, so SRAM paths are estimates.
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 35,372 placed with taps, 12 SRAMs | sign-off `size`, `placement` |
 | bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.7% of the core | sign-off `size`, own check `make layout-bank` |
 | top outline | channels at most 10 um | 8.0 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` |
-| top setup at SS, placed | 0.943 ns | WNS -0.46 ps on one endpoint, ideal clocks against the placed bank's views | `make top-place` |
+| top setup at SS, placed | 0.943 ns | WNS +20.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 13) |
 | bank setup at SS, routed | 0.943 ns in every mode | WNS -32.7 ps in func, capture and bist (47 endpoints), output setup -28.7 ps (6 `scan_out` ports); shift and FF pass | sign-off `slack` |
 | bank hold | every mode at FF and SS | +3.9 ps worst (FF) | sign-off `slack` |
 | bank slew and clock slew | Liberty and SDC limits | pass; clock pins 49.5 ps at TT (limit 60) | sign-off `electrical`, `clocks` |
 | bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | bank clock | inside the top's 595 ps and 100 ps | 244 ps mean arrival at SS, 41 ps skew, 25.6 ps port skew | sign-off `clocks` |
-| top setup and hold at SS, routed | 0.943 ns in every mode | setup -515.5 ps at SS in func (1,714 of 11,349 endpoints) and -73.4 ps at TT; shift fails by up to 62 ns through the unbuffered scan enable; hold -15.2 ps at FF in func (6 endpoints) and down to -42.3 ps in shift; 383.6 mW on the workload | sign-off `slack` |
-| top DRC, LVS, routing | clean | 222 router violations between supply straps and the port wires at the north and south edges (7 shorts); LVS traced 4 shorts and 2,632 n-wells without a tap; the DRC deck failed 8 rules in 495 of 2,475 windows, at the same pins and in 61 grid vias | sign-off `drc`, `lvs`, `routing` |
+| top setup and hold, routed | 0.943 ns in every mode | setup -192.1 ps at SS in func, capture, bist and jtag (1,079 of 11,388 endpoints), passing at TT and FF and in shift; hold -28.8 ps at FF in func (211 endpoints) and -36.1 ps in shift; 385.7 mW on the workload | sign-off `slack` |
+| top DRC, LVS, routing | clean | 2 M6 shorts left by the router at the east edge of `u_bank3`; LVS traced 5 shorts between signal nets at the banks' spine edges, and wells and supplies pass; the DRC deck passed every rule it judges in 495 of 2,475 windows | sign-off `drc`, `lvs`, `routing` |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 617.3 ps insertion at SS at the top registers (603.6 ps at the bank registers) against 595 ps; skew 86.6 ps at SS and 91.6 ps at FF | own check `make clock-report` |
 | SLVT share | at most 35% per level | bank 0.0%, top 0.0% | own check `make layout-bank`, `make layout-top` |
 | bank IR drop | 1% at 1.25x the heavier load | 0.84% (VDD) and 0.84% (VSS), BIST case 33.6 mW | own check `make ir-bank` |
 | bank IR drop at workload | 0.8% | 0.77% (5.4 mV) | sign-off `ir` |
 | bank power on the workload | recorded | 44.9 mW at SS, 36.1 mW of it in the SRAMs | sign-off `power` |
-| top IR drop | 2% at 1.25x the heavier load | 19.4% (VDD) and 8.7% (VSS) at 1.25x the BIST load (326 mW) on the final top; sign-off reads 5.17% on VDD at workload against 1.6% | own check `make ir-top` |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank 16 chains of 375 to 376 flops; top segments 471 to 472, each followed by its bank's 16 chains | own checks `make layout-bank`, `make layout-top` |
-| scan-only wire | under 5% of signal wire | bank 5.50% with the scan enable tree counted (3.48% without it); top 1.24% | own checks `make layout-bank`, `make layout-top` |
+| top IR drop | 2% at 1.25x the heavier load | 1.46% (VDD) and 1.30% (VSS) at 1.25x the BIST load (296.4 mW); sign-off reads 1.76% on VDD at workload against 1.6%, worst inside `u_bank3` | own check `make ir-top`, sign-off `ir` |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank 16 chains of 375 to 376 flops; top segments 471 to 472, each followed by its bank's 16 chains, with a lockup latch at every segment end and band change (47) | own checks `make layout-bank`, `make layout-top` |
+| scan-only wire | under 5% of signal wire | bank 5.50% with the scan enable tree counted (3.48% without it); top 1.27% with its scan enable tree | own checks `make layout-bank`, `make layout-top` |
 | shift simulation, final netlists | every chain | bank: 16 chains pass; top: 8 chains of 6,484 to 6,485 flops pass, each through its bank's 16 chains | own checks `make gate-shift-bank`, `make gate-shift-top` |
 | control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known, final netlists | own checks `make gate-xcheck-bank`, `make gate-xcheck-top` |
-| modes closed | func, shift, capture, bist, jtag | bank: setup fails in func, capture and bist; top: setup fails at SS in func, capture and bist, and shift fails by up to 62 ns through the unbuffered scan enable | sign-off |
+| modes closed | func, shift, capture, bist, jtag | bank: setup fails in func, capture and bist; top: setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF in every mode | sign-off |
 
 ## Building and testing
 
@@ -106,20 +115,21 @@ database. Other targets:
 
 `build/` is a local folder (a link to a cache folder works), and every stage
 keeps a hash of its inputs, so a stage is redone when the content of its
-inputs changes. `make signoff` has not been run through from a clean checkout
-in one go; its parts were run stage by stage from this checkout (runs/).
+inputs changes. `make signoff` was run once from a clean checkout of 13cd8ec
+and rebuilt both levels with the figures recorded before
+([runs/clean_build.rst](runs/clean_build.rst)). The top of this commit was
+built stage by stage from this checkout.
 
 ## Open items
 
 Every miss of the sign-off command and of our own checks is listed with its
 figure in `signoff/pending`. The main ones:
 
-- Top setup: WNS -515.5 ps at SS in func over 1,714 endpoints, led by the response words from the bottom banks, the lane requests into the bottom banks and the fill broadcast into the top row. The top has no setup repair after its clock tree yet: on this die, `repair_timing` on the tree made no pass in ten minutes and `repair_design` on routed parasitics reroutes after every move. Placement repair did not see these paths, since the placed bank's views have no clock insertion and the top's clocks are ideal there; placement repair also sized the response chain's AO221 gates down to x1, which now drive 131 um of wire per row at about 200 ps a step (run record "Top clock tree and routing"). The response path is the one that points at RTL: the banks could clear their response words when not valid, so that the chain is a plain OR without the valid fanout, and that is why RTL freeze is not declared.
-- Top detailed routing stops with 222 violations on M5 to M7 and V6, after 12 iterations; they stayed between 222 and 242 from the seventh iteration on.
-- The top's scan enable has no buffer tree: the top flow reads `func.sdc`, in which `scan_en` is held at 0, so no repair buffered it (4,932 fF on one buffer, slew up to 135 ns in every mode). The top needs a flow SDC with `scan_en` free, as the bank has.
-- The top's scan chains pass between the register trees of different trunk rows without lockup latches in 19 places, since the chains were stitched before the tree split the registers into bands (`make layout-top`).
-- Top IR drop in our own check is 19.4% (VDD) and 8.7% (VSS) against 2%, far above the 1.73% estimated on an earlier placed top; the cause has not been found yet.
-- Sign-off's `equiv` and `rtl` checks at the top cannot be told that the scan stage rewires the banks' `scan_in[1]` to `scan_in[15]` (`[[inserted]]` names ports only), so those items stay open as `tool:` rows in `signoff/pending`, and our top shift simulation on the final netlists (`make gate-shift-top`, which passes) stands in for them.
+- Top setup: -192.1 ps at SS in func, capture, bist and jtag over 1,079 endpoints, led by the response words from the bottom banks. Placement now reads the routed bank's views and meets with 20.9 ps to spare, and global route after its own repair estimates -51.8 ps, but once routed and extracted each response row step took 132 to 162 ps against 88 ps estimated, and the trunk reached the bottom row's bank pins up to 46 ps later than at the tree stage (runs/top_placement.rst). The chain nets' layers and repair on routed parasitics come next.
+- Top hold: -28.8 ps at FF in func (211 endpoints, L2 fill inputs) and -36.1 ps in shift (scan inputs), since the routed tree came out later than the tree stage's estimate that hold repair used.
+- Top segment-end lockup latches drive their bank's `scan_in[0]` in half a cycle, which the bank view times in every mode; it was the worst path at global route (-51.8 ps). A place beside the bank pin, so that the long wire is on the latch's full-cycle side, has not been tried.
+- Top detailed routing leaves 2 M6 shorts at the east edge of `u_bank3`, and LVS traces 5 shorts between signal nets at the banks' spine edges. Both may come from the placed bank's abstract in the top database (next item); they have not been examined.
+- Sign-off's `equiv` and `rtl` checks at the top cannot be told that the scan stage rewires the banks' `scan_in[1]` to `scan_in[15]` (`[[inserted]]` names ports only), so those items stay open as `tool:` rows in `signoff/pending`, and our top shift simulation on the final netlists (`make gate-shift-top`, which passes) stands in for them. A retry with signoff 1.6d on the first pass's routed top gave the same 128 pins.
 - The top database still carries the placed bank's abstract from its floorplan stage, which differs from the routed bank's LEF in 10 places (sign-off `macros`).
 - Bank setup misses by 32.7 ps at SS in func, capture and bist (47 endpoints, lane request inputs into the lane queues), and six `scan_out` ports by up to 28.7 ps, since the chain-end lockup latches now sit beside their flops and drive the long wire to the port. The earlier place at the port broke the clock slew limit; a clock buffer of its own at the port has not been tried.
 - Scan-only wire in the bank is 5.50% when the scan enable tree is counted (3.48% without it).
