@@ -64,5 +64,7 @@ rerun itself changed no input, so it rebuilt the same top.
 
 By the time of writing, ``make checks`` in that run had given the same verdicts
 as on the stage-by-stage build of the same flow: layout-bank fails on the
-bank's scan-only wire (5.50%), layout-top on its 19 missing lockup latches,
-ir-top on its drop, and ir-bank and gate-shift-bank pass.
+bank's scan-only wire (5.50%), layout-top on its 19 missing lockup latches and
+ir-top on its drop, while ir-bank, gate-shift-bank, gate-shift-top, gate-bist
+and gate-xcheck at both levels pass. Its flat timing and flat clock report
+were still running and are not recorded here.

@@ -270,4 +270,8 @@ Our own checks on the same databases: ``make layout-top`` passes every item
 now, with 47 lockup latches over 4 branches and 1.27% scan-only wire, and
 ``make ir-top`` reads 1.46% (VDD) and 1.30% (VSS) at 1.25 times the BIST load
 (was 19.4% and 8.7%). Gate-level BIST (1,442 cycles), shift through all 8
-chains and the four-state reset check pass on the final netlists.
+chains and the four-state reset check pass on the final netlists. Flat timing
+over both final netlists and SPEFs reads setup -237.0 ps at SS in func and
+hold -40.4 ps at FF, and the flat clock report 667.4 ps of insertion and
+145.8 ps of skew at SS, worse than the first pass's 617.3 ps and 86.6 ps,
+because the routed trunk spread the bank clock pins over 302 to 369 ps.

@@ -69,7 +69,8 @@ typical-only arcs, so SRAM paths are estimates.
 | bank clock | inside the top's 595 ps and 100 ps | 244 ps mean arrival at SS, 41 ps skew, 25.6 ps port skew | sign-off `clocks` |
 | top setup and hold, routed | 0.943 ns in every mode | setup -192.1 ps at SS in func, capture, bist and jtag (1,079 of 11,388 endpoints), passing at TT and FF and in shift; hold -28.8 ps at FF in func (211 endpoints) and -36.1 ps in shift; 385.7 mW on the workload | sign-off `slack` |
 | top DRC, LVS, routing | clean | 2 M6 shorts left by the router at the east edge of `u_bank3`; LVS traced 5 shorts between signal nets at the banks' spine edges, and wells and supplies pass; the DRC deck passed every rule it judges in 495 of 2,475 windows | sign-off `drc`, `lvs`, `routing` |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 617.3 ps insertion at SS at the top registers (603.6 ps at the bank registers) against 595 ps; skew 86.6 ps at SS and 91.6 ps at FF | own check `make clock-report` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 667.4 ps insertion at SS at the top registers (637.7 ps at the bank registers) against 595 ps; skew 145.8 ps at SS and 132.9 ps at FF | own check `make clock-report` |
+| setup and hold, flat across both levels | 0.943 ns in every mode | setup -237.0 ps at SS in func (3,389 endpoints), passing in shift; hold -40.4 ps at FF in func and -42.3 ps in shift | own check `make flat-timing` |
 | SLVT share | at most 35% per level | bank 0.0%, top 0.0% | own check `make layout-bank`, `make layout-top` |
 | bank IR drop | 1% at 1.25x the heavier load | 0.84% (VDD) and 0.84% (VSS), BIST case 33.6 mW | own check `make ir-bank` |
 | bank IR drop at workload | 0.8% | 0.77% (5.4 mV) | sign-off `ir` |
