@@ -27,7 +27,7 @@ The top now routes with 2 router violations left, and misses setup by
 RTL freeze is declared at commit a8821b4, the last commit that changed
 `rtl/`. The top's response misses, which had pointed at the RTL, came from its
 placement reading the placed bank's views and from the drive of the row steps,
-and both are the flow's to fix (runs/top_placement.rst). Later RTL changes need
+and both are the flow's to fix ([runs/top_placement.rst](runs/top_placement.rst)). Later RTL changes need
 a reason from a report, a review finding or a failing test.
 
 The specification is in [doc/](doc/index.rst): the
