@@ -41,7 +41,10 @@ early-top: $(TOP_BUILD)/4_scan.odb
 # CI: the bench and the flow run side by side
 test-function: bench
 
-test-flow: early-bank early-top
+# The bank's own early checks and the top's stages up to scan both start from
+# the placed bank, so they run side by side.
+test-flow:
+	$(MAKE) --no-print-directory -j2 early-bank early-top
 
 test:
 	@mkdir -p build

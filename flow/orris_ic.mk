@@ -14,6 +14,8 @@ TOP_VT := RVT LVT
 # The ECO may spend SLVT on failing paths, so it and every stage after it know
 # that flavour too.
 TOP_ECO_VT := RVT LVT SLVT
+# the second ECO's edits of the routed database
+TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_repeaters.tcl flow/orris_ic/eco_clock_split.tcl
 # Synthesis, floorplan and scan read the placed bank's views, so that CI can run
 # them early. Placement and every later stage read the routed bank's views,
 # because the placed views give the bank's outputs a negative clock-to-output
@@ -57,6 +59,9 @@ define top_run
 	@start=$$(date +%s); \
 	if ! $(TOP_ENV) FLOW_BANK_VIEWS=$(2) $(3) $(TOP_OPENROAD) $(4) > $(TOP_BUILD)/logs/$(1).log 2>&1; then \
 	  tail -30 $(TOP_BUILD)/logs/$(1).log; echo "top $(1): FAILED, see $(TOP_BUILD)/logs/$(1).log"; exit 1; fi; \
+	if grep -q 'STA-164[78]\]\|STA-1650\]' $(TOP_BUILD)/logs/$(1).log; then \
+	  grep -m5 'STA-164[78]\]\|STA-1650\]' $(TOP_BUILD)/logs/$(1).log; \
+	  echo "top $(1): FAILED, the SPEF names pins, cells or nets that the database does not have"; exit 1; fi; \
 	echo "top $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -71,8 +76,8 @@ $(eval $(call top_stamp,5_place,$(TOP_LATE) flow/orris_ic/bind.tcl flow/orris_ic
 $(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/lockups.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl flow/orris_ic/spine_cells.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
-$(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
-$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/flat_names.tcl flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final_gds,flow/common/gds.mk build/orris_ic_bank/10_final.gds,$(TOP_ECO_VT)))
 $(eval $(call top_stamp,views,$(TOP_LATE) flow/common/mode_sdc.tcl,$(TOP_ECO_VT)))
@@ -119,22 +124,25 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/7_grt.hash $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.hash $(TOP_BUILD)/7_grt.odb
 	$(call top_run,8_route,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/detail_route.tcl)
 
-$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_eco.odb
-	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
+$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_fix.odb
+	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_fix FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
 
+# The swap ECO starts from the routed database with its flat names free of the
+# hierarchy divider, so that the SPEF written from it reads back (flat_names.tcl).
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.hash $(TOP_BUILD)/8_route.odb
-	$(call top_run,8_eco_extract,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_route FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/extract.tcl)
-	$(call top_run,8_eco,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_route FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/eco.tcl)
+	$(call top_run,8_names,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_route FLOW_STAGE=8_names FLOW_VT="$(TOP_ECO_VT)",flow/common/flat_names.tcl)
+	$(call top_run,8_eco_extract,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_names FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/extract.tcl)
+	$(call top_run,8_eco,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_names FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/eco.tcl)
 
-# The second ECO repairs slew and hold with buffers whose nets alone are
-# routed again. On top run 15 its detailed route stopped with DRT-1231 (a scan
-# flop's SE pin without an access point, beside the new buffers), and the stage
-# now takes up the wires around such a pin and routes again (eco_route.tcl).
-# On top run 16 its router's first pass went over the whole die and still had
-# 1,504 violations at 80% after 13 minutes, so the final stage takes the swap
-# ECO's database at the top; make top-fix runs the second stage alone.
+# The second ECO puts repeaters halfway along the long wires of setup paths,
+# splits a slow clock leaf, takes the trunk's M6 back to the minimum width and
+# moves a pin off a strap's end (eco_edits.tcl), repairs slew and hold with
+# buffers on the extracted wires, and routes the changed nets again. Where the
+# router finds a pin without an access point (DRT-1231, top run 15), the stage
+# takes up the wires around it and routes again. make top-fix runs it alone.
 $(TOP_BUILD)/8_fix.odb: $(TOP_BUILD)/8_fix.hash $(TOP_BUILD)/8_eco.odb
-	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef,flow/common/eco_route.tcl)
+	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef \
+	  FLOW_ECO_EDITS=flow/orris_ic/eco_edits.tcl FLOW_ROUTE_REPORT=8_route_drc.rpt,flow/common/eco_route.tcl)
 
 $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final_gds.hash $(TOP_BUILD)/9_final.odb build/orris_ic_bank/10_final.gds
 	$(call gds_stream,$(TOP_BUILD),orris_ic,9_final,$(TOP_ECO_VT),$(TOP_BANK_LEF),$(abspath build/orris_ic_bank/10_final.gds))

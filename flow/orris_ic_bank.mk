@@ -46,6 +46,9 @@ define bank_run
 	@start=$$(date +%s); \
 	if ! $(BANK_ENV) $(3) $(BANK_OPENROAD) $(2) > $(BANK_BUILD)/logs/$(1).log 2>&1; then \
 	  tail -30 $(BANK_BUILD)/logs/$(1).log; echo "$(1): FAILED, see $(BANK_BUILD)/logs/$(1).log"; exit 1; fi; \
+	if grep -q 'STA-164[78]\]\|STA-1650\]' $(BANK_BUILD)/logs/$(1).log; then \
+	  grep -m5 'STA-164[78]\]\|STA-1650\]' $(BANK_BUILD)/logs/$(1).log; \
+	  echo "$(1): FAILED, the SPEF names pins, cells or nets that the database does not have"; exit 1; fi; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 

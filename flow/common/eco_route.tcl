@@ -1,10 +1,14 @@
-# ECO stage: slew and hold repair on the routed database, with new buffers routed
+# ECO stage: the design's edits, slew and hold repair on the routed database,
+# with the changed nets routed again
 #
 # Threshold swaps (eco.tcl) leave every wire as it is, but a slew miss on a
 # cell that is already of the fastest flavour, or a hold miss that no slower
-# flavour mends, needs a buffer. Here the misses are repaired against the
-# extracted wires, the routed cells stay where they are, and only the nets that
-# the new buffers cut are routed again.
+# flavour mends, needs a buffer or a bigger cell. Here the misses are repaired
+# against the extracted wires, the routed cells stay where they are, and only
+# the nets whose pins changed are routed again. A design may first edit the
+# routed database in a script of its own (FLOW_ECO_EDITS), for example with
+# repeaters of its own on setup paths; nets whose pins it leaves as they are
+# but whose wires must go, it adds to eco_rerouted.
 
 set ::clock_tree_built 1
 set previous_stage $::env(FLOW_PREVIOUS)
@@ -26,19 +30,50 @@ proc eco_report {when} {
 eco_report before
 
 # repair
-set existing {}
+# Each cell's master and each net's pins are noted first, so that every net
+# whose pins the repairs changed, cut or resized is found afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
+# the design's own edits
+# The resizer's setup repair is not run here: on the top (trial of top run 17)
+# it times a net that it has cut without parasitics, took setup only from
+# -60.8 to -54.5 ps with endpoint TNS worse, and repair_design after it stopped
+# with RSZ-0074 on a net whose global route no longer reached its pins.
+set eco_rerouted {}
+if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
+  source $::env(FLOW_ECO_EDITS)
+}
 repair_design
 # Hold is repaired to zero only, and never at the cost of setup: on the bank a
 # 10 ps margin with setup allowed to fail took 97 buffers and made setup
 # -22.1 ps from +10.0 ps.
 repair_timing -hold -hold_margin 0
 set routed {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend routed $inst
   }
@@ -48,12 +83,16 @@ foreach inst $routed {
   $inst setPlacementStatus PLACED
 }
 
-# The nets of the new buffers lose their old wires and are routed again.
+# Nets of new or resized cells, and nets whose pins changed, lose their old
+# wires and are routed again.
 set added 0
-set cut {}
+set cut $eco_rerouted
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} continue
-  incr added
+  set name [$inst getName]
+  if {[dict exists $masters $name] && ![dict exists $changed $name]} continue
+  if {![dict exists $masters $name]} {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -61,12 +100,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set cut $name $net
+  }
+}
 dict for {name net} $cut {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco route: $added buffers added, [dict size $cut] nets routed again"
+puts "eco route: $added cells added, [dict size $changed] resized, [dict size $cut] nets routed again"
 global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin of a cell that the ECO did not

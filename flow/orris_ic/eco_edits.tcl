@@ -1,0 +1,157 @@
+# Orris-IC top: edits of the routed database ahead of the second ECO's repairs
+#
+# The clock trunk's rule (cts.tcl) gave M6 twice the minimum width. The deck
+# forbids an M6 wire shorter than 641 nm whose width is an even multiple of the
+# minimum (M6.W.3), and a bend in M6 (M6.AUX.3). Top run 16's sign-off found 20
+# and 4 markers, all on the trunk: its short M6 pieces at the buffers and
+# branch points, and the two points where a wide trunk wire met a branch of the
+# default width, where the router also left 6 Rect Only violations. The
+# trunk's M6 pieces are short, so the rule's M6 width returns to the minimum,
+# with the doubled spacing kept, and the trunk nets are routed again.
+
+set tech [[ord::get_db] getTech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "eco edits: no clock_trunk rule in the database"
+}
+set m6 [$tech findLayer M6]
+set m6_rule [$trunk_rule getLayerRule $m6]
+if {$m6_rule eq "NULL"} {
+  error "eco edits: the clock_trunk rule has no M6 width"
+}
+puts "eco edits: clock_trunk M6 width [$m6_rule getWidth] to [$m6 getWidth] dbu"
+$m6_rule setWidth [$m6 getWidth]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    dict set eco_rerouted [$net getName] $net
+  }
+}
+puts "eco edits: [dict size $eco_rerouted] trunk nets routed again"
+if {[dict size $eco_rerouted] != 5} {
+  error "eco edits: expected the 5 trunk nets"
+}
+
+# Pins beside the strap ends
+# The bank grid's M7 straps end 0.1 um below the north edge, under the north
+# pins that stand over their columns. Where the router reached such a pin with
+# a wire in its own layer, that wire came too close to the strap's end: top
+# run 16 left one M7 spacing violation between core_req_addr[306] and a VDD
+# strap. The south edge's pins keep off the strap columns since top run 16
+# (floorplan.tcl). Here each pin that the detailed route's report names in a
+# spacing violation with a supply net moves to the nearest track that clears
+# every strap of its layer by the south edge's clearance, and its net is routed
+# again.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($strap_pin_clearance * $dbu)}]
+set route_report $build_dir/reports/$::env(FLOW_ROUTE_REPORT)
+if {![file exists $route_report]} {
+  error "eco edits: no detailed route report $route_report"
+}
+set pin_violations {}
+set report [open $route_report]
+set sources {}
+while {[gets $report line] >= 0} {
+  if {[regexp {srcs: (.*)} $line -> sources]} continue
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx0 by0 bx1 by1 layer_name]} {
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    set names [lmap {whole name} $nets {set name}]
+    if {[llength [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]] && [llength $names] == 2} {
+      foreach name $names {
+        if {$name ni {VDD VSS}} {
+          lappend pin_violations [list $name $layer_name]
+        }
+      }
+    }
+  }
+}
+close $report
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc strap_near {straps layer x0 y0 x1 y1 clearance reach} {
+  if {![dict exists $straps $layer]} {
+    return 0
+  }
+  foreach strap [dict get $straps $layer] {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$x1 + $clearance > $sx0 && $x0 - $clearance < $sx1 && $y1 + $reach > $sy0 && $y0 - $reach < $sy1} {
+      return 1
+    }
+  }
+  return 0
+}
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box xMax] [$bterm getName]]
+    }
+  }
+}
+set moved 0
+foreach violation $pin_violations {
+  lassign $violation net_name layer_name
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    error "eco edits: spacing violation of $net_name with a supply net, which has no pin"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set name [$layer getName]
+      if {$name ne $layer_name} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set width [expr {$x1 - $x0}]
+      set pitch [$layer getPitch]
+      set centre [expr {($x0 + $x1) / 2}]
+      set lines [lsort -integer -command [list apply {{c a b} {
+        expr {abs($a - $c) - abs($b - $c)}}} $centre] [[$block findTrackGrid $layer] getGridX]]
+      set new_x0 ""
+      foreach line [lrange $lines 1 80] {
+        set candidate [expr {$line - $width / 2}]
+        if {[strap_near $straps $name $candidate $y0 [expr {$candidate + $width}] $y1 $clearance $dbu]} continue
+        set taken 0
+        foreach other [dict get $pin_boxes $name] {
+          lassign $other ox0 ox1 other_name
+          if {$other_name ne $net_name && $candidate + $width + 2 * $pitch > $ox0 && $candidate - 2 * $pitch < $ox1} {
+            set taken 1
+          }
+        }
+        if {!$taken} {
+          set new_x0 $candidate
+          break
+        }
+      }
+      if {$new_x0 eq ""} {
+        error "eco edits: no free track for pin $net_name"
+      }
+      puts [format "eco edits: pin %s moves from x %.3f to %.3f um on %s" $net_name \
+        [expr {$x0 / double($dbu)}] [expr {$new_x0 / double($dbu)}] $name]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $new_x0 $y0 [expr {$new_x0 + $width}] $y1
+      set net [$bterm getNet]
+      dict set eco_rerouted [$net getName] $net
+      incr moved
+    }
+  }
+}
+puts "eco edits: $moved pins moved off the straps"
+
+# Repeaters on the setup paths' long wires, and the slow clock leaf
+# (eco_repeaters.tcl, eco_clock_split.tcl)
+set eco_repeater_span 60
+set eco_repeater_slack 10
+set eco_repeater_cell BUFx6f_ASAP7_75t_SL
+set eco_clock_slew 75
+source $::env(FLOW_DESIGN_DIR)/eco_repeaters.tcl
+source $::env(FLOW_DESIGN_DIR)/eco_clock_split.tcl
+eco_insert_repeaters
+eco_split_clock_leaves
