@@ -124,8 +124,8 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/7_grt.hash $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.hash $(TOP_BUILD)/7_grt.odb
 	$(call top_run,8_route,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/detail_route.tcl)
 
-$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_fix.odb
-	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_fix FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
+$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_eco.odb
+	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
 
 # The swap ECO starts from the routed database with its flat names free of the
 # hierarchy divider, so that the SPEF written from it reads back (flat_names.tcl).
@@ -139,7 +139,10 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.hash $(TOP_BUILD)/8_route.odb
 # moves a pin off a strap's end (eco_edits.tcl), repairs slew and hold with
 # buffers on the extracted wires, and routes the changed nets again. Where the
 # router finds a pin without an access point (DRT-1231, top run 15), the stage
-# takes up the wires around it and routes again. make top-fix runs it alone.
+# takes up the wires around it and routes again. In top run 17 its route ended
+# with 229 violations (92 shorts) after 12 iterations, and its slew repair made
+# a BIST status path fail by 65.8 ps, so the final stage takes the swap ECO's
+# database; make top-fix runs the second stage alone.
 $(TOP_BUILD)/8_fix.odb: $(TOP_BUILD)/8_fix.hash $(TOP_BUILD)/8_eco.odb
 	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef \
 	  FLOW_ECO_EDITS=flow/orris_ic/eco_edits.tcl FLOW_ROUTE_REPORT=8_route_drc.rpt,flow/common/eco_route.tcl)
