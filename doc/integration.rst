@@ -2,21 +2,21 @@
 Orris-IC integration notes
 ===========================
 
-Orris-IC is delivered as one hard block of 447.228 x 546.750 um (top run 13,
-commit cd68ecf) that contains eight bank partitions and the spine between
+Orris-IC is delivered as one hard block of 447.228 x 546.750 um (release
+1.0, top run 17, commit bdd7f4c) that contains eight bank partitions and the spine between
 them. Signals use M2 to M7, and the power grid reaches M9, with M8 and M9
 straps under a 50 um bump grid that alternates VDD and VSS. The ports and
 their rules are in :doc:`interface`, and the budgets below are derived in
 :doc:`specification`. Runs are named as in the run table of the run records,
-and top run 13 is built on the bank of bank run 9 (flow of commit 12e9420).
-The block is not signed off yet, and its open items are listed at the end.
+and top run 17 is built on the bank of bank run 17. The block is not signed
+off, and its open items are listed at the end.
 
 Pin map
 =======
 
 Every signal pin is 0.4 um long and sits at the die edge. The positions are
-the pin centres in the routed DEF of top run 13, with the die's south-west
-corner at the origin. The banks stand in rows 1 to 4 from the north, and the
+the pin centres in the final database of top run 17, with the die's
+south-west corner at the origin. The banks stand in rows 1 to 4 from the north, and the
 spine runs from x = 183.6 to 263.6 um.
 
 .. list-table::
@@ -52,12 +52,12 @@ spine runs from x = 183.6 to 263.6 um.
    * - south
      - ``l2_miss_valid``, ``l2_miss_ready``, ``l2_miss_id``,
        ``l2_miss_addr``
-     - x 185.7 to 194.7
+     - x 185.7 to 194.3
      - M5, M7
    * - south
      - ``l2_fill_valid``, ``l2_fill_ready``, ``l2_fill_id``, beat, error and
        config, then data and parity byte by byte
-     - x 194.9 to 261.5
+     - x 194.4 to 261.5
      - M5, M7
    * - west
      - ``scan_in`` and ``scan_out`` of chains 0 and 4, beside the head band
@@ -96,36 +96,38 @@ shared as follows: the trunk brings the eight bank clock pins to 280 to
 300 ps, each bank tree adds a mean of 250 ps with at most 60 ps of skew, and
 the top registers stay within 10 ps of the bank registers' span. The block
 does not meet these limits yet. The routed trunk reaches the bank clock pins
-at 301.7 to 369.4 ps (top run 13), and the flat figures are:
+at 296.5 to 305.2 ps at SS (top run 17, final stage), and the flat figures
+are:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - ``clk`` at the block (top run 13)
+   * - ``clk`` at the block (top run 17, bank run 17)
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - mean arrival over the top's registers, midway between early and late
-       (sign-off ``clocks``)
-     - 570.2
-     - 434.9
-     - 356.8
+   * - mean arrival over the top's 2,222 port registers (sign-off
+       ``clocks``)
+     - 531.0
+     - 417.2
+     - 351.5
    * - earliest and latest of all 51,975 sinks (``make clock-report``)
-     - 521.6 to 667.4
+     - 507.4 to 616.7
      - not run
-     - 314.4 to 447.2
+     - 339.0 to 427.3
    * - flat skew (``make clock-report``)
-     - 145.8
+     - 109.4
      - not run
-     - 132.9
+     - 88.3
    * - ``tck``, mean arrival over the TAP's registers (sign-off ``clocks``)
-     - 219.9
-     - 167.5
-     - 141.0
+     - 220.2
+     - 172.6
+     - 148.6
 
-The port budgets are external delays against that mean arrival. A chip tree that counts the block's ``clk`` pin as a sink with
-570 ps of insertion at SS (357 ps at FF) therefore sees the budgets below as
+The port budgets are external delays against the mean arrival over the port
+registers. A chip tree that counts the block's ``clk`` pin as a sink with
+531 ps of insertion at SS (352 ps at FF) therefore sees the budgets below as
 they are given.
 
 Port budgets
@@ -317,7 +319,7 @@ high-impedance, so the chip must multiplex it if it shares a pin.
 
 A BIST run on all 96 SRAMs is started by loading BIST_START, and the result
 is read with BIST_STATUS. The gate-level BIST simulation on the final
-netlists of top run 13 and bank run 9 (``make gate-bist``) measures 1,442
+netlists of top run 17 and bank run 17 (``make gate-bist``) measures 1,442
 ``clk`` cycles, about 1.36 us, from Update-IR of the start to the first status
 read that shows every bank done. A test program can therefore wait 75 ``tck``
 cycles at 50 MHz (1.5 us) before it reads the status, or poll the done bit.
@@ -386,11 +388,11 @@ of the two levels add, so it is shared:
    * - top grid, bumps to the bank pins
      - 2.0% (12.6 mV)
      - 1.6%
-     - 1.46% VDD, 1.30% VSS (top run 13, estimate)
+     - 0.992% VDD, 0.733% VSS (top run 17, estimate)
    * - bank grid, supply pins to the cells
      - 1.0% (6.3 mV)
      - 0.8%
-     - 0.84% VDD and VSS (bank run 9, estimate)
+     - 0.618% VDD, 0.613% VSS (bank run 17, estimate)
 
 The drop in the package and the bumps is the chip's. Timing and power figures
 of the block rest on the kit's SRAM Liberty, which is given at the typical
@@ -444,10 +446,10 @@ cells, would count it again.
 Open items
 ==========
 
-These misses of sign-off and of our own checks stand against the final
-databases of top run 16 (commit b8f2342) and bank run 16 (commit b16cc8e),
-whose whole sign-off run passes. Timing through the SRAMs is an estimate
-throughout.
+These misses of sign-off and of our own checks stand against release 1.0,
+the final databases of top run 17 and bank run 17 (commit bdd7f4c), whose
+whole sign-off runs end SIGNOFF OPEN (not signed off) at the top and SIGNOFF PASS at the bank.
+Timing through the SRAMs is an estimate throughout.
 
 .. list-table::
    :header-rows: 1
@@ -457,26 +459,26 @@ throughout.
      - figure
      - check
    * - top setup
-     - -150.7 ps at SS in func, capture, bist and jtag (781 of 11,382
-       endpoints), led by the response words from the bottom banks; the
-       flow's own timing leaves the response rows' pins without parasitics
-       and read -51.1 ps. Setup passes in shift.
+     - -60.8 ps at SS in func, capture, bist and jtag (71 of 11,382
+       endpoints), every one a response word from the bottom banks. Setup
+       passes in shift.
      - sign-off ``slack``
    * - top hold
-     - -33.3 ps at FF in every mode (180 endpoints, core requests into the
-       request port copies), -20.4 ps at TT and -4.1 ps at SS (L2 fill
+     - -33.2 ps at FF in every mode (182 endpoints, core requests into the
+       request port copies), -17.1 ps at TT and -4.1 ps at SS (L2 fill
        parity inputs)
      - sign-off ``slack``
    * - flat timing over both levels
-     - setup -298.6 ps at SS in func, capture, bist and jtag; hold -42.6 ps at
-       FF in func and -38.7 ps in shift
+     - setup -298.6 ps at SS in func, capture, bist and jtag, on a path whose
+       stage into bank 7 is not yet understood; hold -43.8 ps at FF in func
+       and -38.2 ps in shift
      - ``make flat-timing``
    * - clock insertion and skew
      - 616.7 ps at the top registers (570.1 ps at the bank registers) against
        595 ps, and skew of 109.4 ps at SS against 100 ps; FF passes
      - ``make clock-report``
    * - top clocks
-     - port skew 48.9 ps at TT and 49.2 ps at FF against 47.15 ps (SS
+     - port skew 48.8 ps at TT and 49.2 ps at FF against 47.15 ps (SS
        passes), and clock slew of 99.5 ps at TT on 19 pins against 60 ps
      - sign-off ``clocks``
    * - top slew
@@ -486,16 +488,14 @@ throughout.
      - VDD 1.75% against 1.6% at the workload, worst at ``u_bank3``, with the
        SRAMs' power taken from the kit's typical Liberty (estimate)
      - sign-off ``ir``
-   * - top routing
-     - 7 router violations: 6 on the clock trunk's wide M6 wire at two branch
-       points, 1 M7 spacing at a north pin
-     - sign-off ``routing``
+   * - top routing and DRC
+     - 7 router violations (6 on the clock trunk's wide M6 wire at two
+       branch points, 1 M7 spacing at a north pin) and 24 DRC markers on the
+       trunk's M6 in the 495 windows of 2,475 that the deck ran on
+     - sign-off ``routing``, ``drc``
    * - bank scan-only wire
      - 5.40% of the signal wire with the ``scan_en`` tree, against 5%
      - ``make layout-bank``
-   * - levels
-     - open while the top's run is open
-     - sign-off ``levels``
 
 The bench's own open items (the BIST engine's mismatch arms, which the SRAM
 models cannot reach, the surviving mutants and the pipeline model's cancel

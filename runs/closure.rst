@@ -7,7 +7,11 @@ by class. Timing is at SS in the flow's own constraints unless a line names the
 sign-off command. Bank run 14 is commit 6ffcfb5, bank run 15 commit 4633021,
 top run 15 commit 91f9362, bank run 16 commit b16cc8e and top run 16 commit
 b8f2342 (b16cc8e with the final stage on the swap ECO's database), all at 8
-threads (the top at 4 through placement).
+threads (the top at 4 through placement). Top run 17 is commit bdd7f4c on top
+run 16's routed database, whose stages up to detailed routing that commit
+leaves as they were; the bank's second ECO and later stages ran again there
+with the new ``eco_route.tcl`` and gave the bank's abstract, Liberty files and
+clock report byte for byte as in bank run 16.
 
 Bank setup
 ==========
@@ -404,19 +408,148 @@ and ``make clock-report`` reads 616.7 ps of insertion at the top registers and
 fail). ``make layout-top``, ``make gate-shift-top``, ``make gate-bist`` and
 ``make gate-xcheck-top`` pass.
 
+Top run 17
+==========
+
+Top run 17 starts from top run 16's routed database (``8_route.odb``) and
+mends the flow's reading of the extracted wires first. The cells and nets
+inside the kept row and bank-select modules were named
+``<module instance>/<cell>``, and OpenROAD writes that ``/`` into the SPEF as
+the hierarchy divider, so the reading session looked for a module instance
+that the flat database does not have. A new stage (``8_names``,
+``flow/common/flat_names.tcl``) renames the 7,380 cells and 1,336 nets to
+``<module instance>.<cell>`` before the extraction, and every stage of both
+levels now fails when its log holds STA-1647, STA-1648 or STA-1650. On top run
+16's ``8_eco.log`` that test fires (2,002 lines); on top run 17's it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap ECO (``8_eco``)
+     - top run 16
+     - top run 17
+   * - before, extracted
+     - -133.9 ps, 2 endpoints seen
+     - -150.7 ps, TNS -43.4 ns (sign-off of top run 16: -150.7 ps)
+   * - cells swapped
+     - 1,099
+     - 9,220 (9,066 in the first round)
+   * - after
+     - -51.1 ps (sign-off: -150.7 ps)
+     - -60.8 ps, TNS -1.56 ns; hold -38.5 ps at FF; 127 slew pins
+   * - SLVT share
+     - 1.3%
+     - 24.2% of the top's cells (``make layout-top``)
+
+Every cell on the response words is now SLVT, and each row step still takes
+111 to 157 ps at SS, most of it in the 130 um of wire from a repeater beside
+the driving row's gate to the next row's gate:
+
+.. code-block:: text
+
+   Startpoint: u_bank7 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_pair[2].u_response_merge.rsp_data[113]$_DFF_P_
+    111.4 1056.9 v g_pair[2].u_response_merge.g_row[2].u_row._280_/Y (AO221x2_ASAP7_75t_SL)
+    156.6 1235.0 v g_pair[2].u_response_merge.g_row[1].u_row._280_/Y (AO221x2_ASAP7_75t_SL)
+    137.2 1395.2 v g_pair[2].u_response_merge.g_row[0].u_row._280_/Y (AO221x2_ASAP7_75t_SL)
+          -60.8   slack (VIOLATED)
+
+The second ECO (``8_fix``) then took design edits of its own
+(``flow/orris_ic/eco_edits.tcl``): 369 repeaters halfway along every wire of
+over 60 um on a path under +10 ps, a second driver for the one register leaf
+whose sinks saw over 75 ps of slew at SS (``clknet_leaf_6_clk_core_2_out``,
+106.3 ps, the leaf behind sign-off's clock slew miss), the trunk rule's M6 back
+to the minimum width, and ``core_req_addr[306]``, which the router had reported
+against a VDD strap's end, moved 0.256 um to a clear track. Slew and hold
+repair added 74 and 175 buffers (hold stopped at -34.0 ps at
+``u_fill_stage.spare[287]``). The resizer's own setup repair was tried first
+and dropped: it times the nets that it cuts without parasitics, took setup
+from -60.8 to -54.5 ps with endpoint TNS worse, and the slew repair after it
+stopped with RSZ-0074 on a net whose global route no longer reached its pins.
+
+1,242 nets were routed again. The router's first pass had 12,093 violations,
+the third stopped on DRT-1231 (no access point on the SE pin of
+``g_pair[1].u_response_merge.rsp_data[107]``), and after the stage took up the
+50 nets around it the route began again and ended at 229 violations after 12
+iterations (92 shorts, 52 end-of-line keep-out, 40 cut spacing, 35 spacing,
+10 end-of-line spacing), scattered over the spine and along the top row at
+the north edge. Its final report read setup -65.8 ps on a BIST status path
+that had passed, where the slew repair had strung 71 ``HB1xp67`` cells on the
+``status_toggle`` fanout, hold -32.6 ps and 148 slew pins. The response words'
+own slack after the repeaters was not reported. The final stage therefore
+takes the swap ECO's database again, and the trunk's M6 rule, the pin beside
+the strap and the slow clock leaf stay as in top run 16.
+
+Release 1.0 run
+===============
+
+Release 1.0's ``make signoff`` ran in a fresh clone of bdd7f4c whose
+``build/`` was linked to the build folder that holds bank run 17 and top run
+17, so no stage ran again and the target went straight to the sign-off
+command at both levels, our own checks and the views. It took 8,793 s (2 h 27 min)
+and ended with exit status 2, since the top is not signed off and three of our
+own checks fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top run 16, whole sign-off run
+     - top run 17, whole sign-off run
+   * - ``slack``
+     - setup -150.7 ps (781 endpoints), hold -33.3 ps at FF
+     - setup -60.8 ps at SS (71 endpoints, TNS -1.59 ns), hold -33.2 ps at
+       FF (182), -17.1 ps at TT, -4.1 ps at SS
+   * - ``electrical``
+     - 127 slew pins at SS, worst 485 ps
+     - 127 slew pins at SS (38 at TT, 25 at FF), worst 485 ps
+   * - ``clocks``
+     - port skew 48.9 ps at TT, 49.2 ps at FF; clock slew 99.5 ps at TT
+     - port skew 48.8 ps at TT, 49.2 ps at FF; clock slew 99.5 ps at TT
+   * - ``ir``
+     - 1.75% on VDD
+     - 1.75% on VDD
+   * - ``routing``
+     - 7 violations
+     - 7 violations (the same)
+   * - ``crossings``
+     - 8 unlisted crossings a mode
+     - pass (15 items)
+   * - ``drc``
+     - 24 markers on the trunk's M6
+     - the same 24 markers (4 of M6.AUX.3, 20 of M6.W.3) in the same 495
+       windows
+
+The verdicts were SIGNOFF PASS at the bank (28 checks pass) and SIGNOFF OPEN at
+the top (24 checks pass, and routing, ir, drc, slack, clocks and electrical
+are open on their pending rows). Our own checks: ``layout-top``, ``ir-bank``
+(0.618% VDD, 0.613% VSS), ``ir-top`` (0.992% and 0.733%, 1.610% and 1.346%
+with the bank's), ``gate-shift-bank``, ``gate-shift-top`` (8 chains of 6,484
+to 6,485 flops), ``gate-bist`` (1,442 cycles), ``gate-xcheck-bank`` and
+``gate-xcheck-top`` pass; ``layout-bank`` fails on its scan-only wire (5.40%),
+``flat-timing`` on setup -298.6 ps at SS and hold -43.8 ps at FF (42 items
+pass, 18 fail), and ``clock-report`` on 616.7 ps of insertion and 109.4 ps of
+skew at SS (85 pass, 15 fail). ``make views`` had already run
+on the same databases in the main checkout (17 read-backs passed), so the
+target found them current.
+
 What was not run
 ================
 
 - The response chain nets still run mostly on M3 (54% of their routed wire in
-  top run 13, 36 ohm/um), where each row step took 132 to 162 ps. No per-net
-  layer range exists in this OpenROAD, and the two global-route trials above
-  did not serve.
+  top run 13, 36 ohm/um), where each row step took 132 to 162 ps, and 111 to
+  157 ps in top run 17 with every cell SLVT. No per-net layer range exists in
+  this OpenROAD, and the two global-route trials above did not serve. Repeaters
+  placed before routing, along the span, have not been tried; those that the
+  second ECO put in top run 17 went with a database that did not route clean.
 - Sign-off's DRC at the top checks a fifth of the die's windows (495 of
   2,475), as the command does for every large die; no setting runs them all.
-- The flow's reading of the extracted SPEF at the top has not been mended, so
-  its ECO and final report still leave the response rows' pins unannotated.
-- The second ECO stage at the top did not run to its end in top run 16.
+- The trunk's M6 rule, the north pin beside the strap's end and the slow clock
+  leaf are mended only in the second ECO's database of top run 17, which the
+  final stage does not take. The same edits at the tree and floorplan stages
+  need a new top run from the floorplan.
 - No stronger top grid over the banks has been tried for the IR drop.
-- The top's pending hold and slew misses had no repair on the routed,
-  extracted database in the recorded run beyond the swap ECO's.
-- A whole sign-off run of the top with the crossing entry has not been made.
+- Hold at the L2 fill inputs: the bottom band's registers are clocked about
+  75 ps after the head band's reference register at FF, and hold repair
+  stops there since more delay would cost setup. The band balance at FF has
+  not been changed.

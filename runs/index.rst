@@ -306,6 +306,36 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 7 router violations
      - 4,568 without the banks (sign-off)
      - :doc:`closure`
+   * - bank 17: bank 16 with the second ECO and later stages run again
+     - final; whole sign-off run, SIGNOFF PASS (release 1.0)
+     - +5.0 (sign-off, capture SS)
+     - 0
+     - 0
+     - +3.4 ps at FF
+     - 0
+     - 0
+     - 5,139 (sign-off)
+     - :doc:`closure`
+   * - top 17: SPEF names mended, swap ECO on top 16's routed database
+     - final on the swap ECO; whole sign-off run (release 1.0)
+     - -60.8 (sign-off; the flow reads the same)
+     - -1.59 (sign-off)
+     - 71 (sign-off, func SS)
+     - -33.2 ps at FF (sign-off, 182 endpoints)
+     - 0
+     - 7 router violations; 24 DRC markers on the trunk's M6 (sign-off)
+     - 4,568 without the banks (sign-off)
+     - :doc:`closure`
+   * - top 17, second ECO (trial): repeaters, clock leaf, trunk rule, pin
+     - second ECO routed; not taken by the final stage
+     - -65.8 (flow, extracted)
+     - -2.29
+     - not counted
+     - -32.6 ps at FF (flow)
+     - 0
+     - 229 router violations (92 shorts)
+     - not measured
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -332,4 +362,7 @@ commit b16cc8e, all at 8 threads; bank run 16 gave every figure of bank run
 15. Top run 14 is commit 754a5e0 without the move of cells beside the
 banks, at 4 threads through placement and 8 after it; it was stopped in global
 route. Top run 15 is commit 91f9362 and top run 16 commit b8f2342, at the same
-thread counts.
+thread counts. Bank run 17 and top run 17 are commit bdd7f4c: the bank's
+second ECO and later stages ran again there with the same abstract, Liberty
+files and clock report as bank run 16, and top run 17 took top run 16's
+routed database through the new name stage, the swap ECO and the final stage.

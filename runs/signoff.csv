@@ -11,11 +11,11 @@ orris_ic,core_area_um2,244039
 orris_ic,die_area_um2,244522
 orris_ic,excepted_endpoints,1538
 orris_ic,exceptions,13
-orris_ic,hold_slack_ns,-0.033294
+orris_ic,hold_slack_ns,-0.033221
 orris_ic,max_delays_ns,10.943
 orris_ic,period_ns,0.943
-orris_ic,power_mw,384.77
-orris_ic,setup_slack_ns,-0.150657
+orris_ic,power_mw,385.971
+orris_ic,setup_slack_ns,-0.060842
 orris_ic,synth_cells,19763
 orris_ic,timed_endpoints,66978
 orris_ic,wire_length_um,1.66542e+06

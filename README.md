@@ -19,15 +19,64 @@ drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
 [doc/layout/orris_ic.png](doc/layout/orris_ic.png). Both are drawn by
 `scripts/layout_picture.py` from the final databases.
 
-The design is not signed off. The bank is: its whole sign-off run ends
-SIGNOFF PASS (bank run 16, commit b16cc8e, recorded in `runs/signoff.csv`),
-and of our own checks only its scan-only wire misses (5.40% against 5%). The
-top is routed to GDS with 7 router violations, and its whole sign-off run
-(top run 16, commit b8f2342) misses setup by 150.7 ps at SS on the response
-words, hold by 33.3 ps at FF, the slew, clock slew, port skew and IR limits,
-DRC on the clock trunk's double-width M6 wire, and the crossings check on an
-entry that the run did not yet have (see Open items and
-[runs/closure.rst](runs/closure.rst)).
+Release 1.0 is this repository at the commit that carries this README. Its
+flow and databases are those of commit bdd7f4c, on which one `make signoff`
+from a fresh clone was run (bank run 17 and top run 17, recorded in
+[runs/closure.rst](runs/closure.rst) and `runs/signoff.csv`). The design is
+not signed off. The bank is: its whole sign-off run ends SIGNOFF PASS, and of
+our own checks only its scan-only wire misses (5.40% against 5%). The top is
+routed to GDS, and its whole sign-off run ends SIGNOFF OPEN (not signed off, every miss on a pending row): setup misses by
+60.8 ps at SS on 71 response-word endpoints, hold by 33.2 ps at FF, and the
+slew, clock slew, port skew, IR, routing and DRC limits are missed as listed
+under Open items.
+
+## Targets and results
+
+The figures come from release 1.0's run: bank run 17 and top run 17 (commit
+bdd7f4c), one `make signoff` from a fresh clone of that commit with its build
+folder taken over from the runs that built the databases. Bank run 17 is bank
+run 16 (commit b16cc8e, built from an empty build folder) with its second ECO
+and later stages run again. Top run 17 is top run 16's routed database
+(commit b8f2342) with the name fix and the swap ECO of bdd7f4c. The bank flow
+ran at 8 threads, the top at 4 through placement and 8 after it.
+"Sign-off" figures come from `signoff run --record` at each level
+(`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
+final databases, and "placed" figures from `make top-place`. Timing is at SS
+(0.63 V, 100 C) with 5% OCV, 28 ps setup uncertainty and 10% on the SRAMs'
+typical-only arcs, so SRAM paths are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 | bench `test=workload` |
+| hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
+| hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
+| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 17, bank run 17) |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (894 and 351 at the bank, 1,198 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (bank run 17, top run 17) |
+| bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
+| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.5% of the core | sign-off `size`, own check `make layout-bank` (bank run 17) |
+| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 17) |
+| top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
+| bank setup at SS, routed | 0.943 ns in every mode | WNS +5.0 ps (capture), +5.6 ps (func and bist), shift +1,826.9 ps; output setup passes | sign-off `slack` (bank run 17) |
+| bank hold | every mode at FF and SS | +3.4 ps worst (FF) | sign-off `slack` (bank run 17) |
+| bank slew and clock slew | Liberty and SDC limits | pass; clock pins 58.3 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 17) |
+| bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 17) |
+| bank clock | inside the top's 595 ps and 100 ps | 243.3 ps mean arrival at the port registers at SS, register late arrivals 235.5 to 287.7 ps, 31.0 ps port skew (limit 47.15 ps) | sign-off `clocks`, final stage (bank run 17) |
+| top setup and hold, routed | 0.943 ns in every mode | setup -60.8 ps at SS in func, capture, bist and jtag (71 of 11,382 endpoints, all response words from the bottom banks), passing in shift; hold -33.2 ps at FF in every mode (182 endpoints), -17.1 ps at TT, -4.1 ps at SS | sign-off `slack` (top run 17) |
+| top DRC, LVS, routing | clean | DRC: 24 markers, all on the clock trunk's double-width M6 wire (M6.W.3, M6.AUX.3), in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); 7 router violations (6 on the trunk's M6 at two branch points, 1 at a north pin) | sign-off `drc`, `lvs`, `routing` (top run 17) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 616.7 ps insertion at SS at the top registers (570.1 ps at the bank registers) against 595 ps; skew 109.4 ps at SS; FF passes (427.3 ps, 88.3 ps) | own check `make clock-report` (top run 17, bank run 17) |
+| setup and hold, flat across both levels | 0.943 ns in every mode | setup -298.6 ps at SS in func, capture, bist and jtag (2,121 endpoints, on a path whose stage into bank 7 is not understood), passing in shift; hold -43.8 ps at FF in func (191 endpoints) and -38.2 ps in shift | own check `make flat-timing` (top run 17, bank run 17) |
+| SLVT share | at most 35% per level | bank 0.5%, top 24.2% of the cells | own check `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
+| bank IR drop | 1% at 1.25x the heavier load | 0.618% (VDD) and 0.613% (VSS), BIST case 18.4 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 17) |
+| bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 17) |
+| bank power on the workload | recorded | 44.9 mW at TT, 36.1 mW of it in the SRAMs (their Liberty) | sign-off `power` (bank run 17) |
+| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.992% (VDD) and 0.733% (VSS) at 1.25x the BIST load (173.5 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.610% and 1.346%; sign-off reads 1.75% on VDD at workload (386.0 mW) against 1.6%, worst at `u_bank3` | own check `make ir-top`, sign-off `ir` (top run 17) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank: 16 chains of 375 to 376 flops, 42 lockup latches; top: 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 41 top latches | own checks `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
+| scan-only wire | under 5% of signal wire | bank 5.40% with the scan enable tree counted; top 1.17% with its scan enable tree | own checks `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank`, `make gate-shift-top` (bank run 17, top run 17) |
+| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank`, `make gate-xcheck-top` (bank run 17, top run 17) |
+| modes closed | func, shift, capture, bist, jtag | bank: every mode at SS, TT and FF; top: setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF, TT and SS in every mode | sign-off (bank run 17, top run 17) |
+
+## Documents and RTL
 
 RTL freeze is declared at commit a8821b4. One later commit changed `rtl/`:
 e48fc8a writes each bank's chain joins into the top RTL, since sign-off's
@@ -43,49 +92,6 @@ The specification is in [doc/](doc/index.rst): the
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 [runs/](runs/index.rst), and the test-floor descriptions are in
 [doc/test/](doc/test).
-
-## Targets and results
-
-The bank's figures come from bank run 16 (commit b16cc8e), built from an
-empty build folder. The top's come from top run 16 (commit b8f2342), built on
-bank run 16, where a row names no other run. The bank flow ran at 8 threads,
-the top at 4 through placement and 8 after it.
-"Sign-off" figures come from `signoff run --record` at each level
-(`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
-final databases, and "placed" figures from `make top-place`. Timing is at SS
-(0.63 V, 100 C) with 5% OCV, 28 ps setup uncertainty and 10% on the SRAMs'
-typical-only arcs, so SRAM paths are estimates.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 | bench `test=workload` |
-| hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
-| hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
-| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 16, bank run 16) |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% lines and branches at both levels; mutants 30 of 30 and control 18 of 20 at the bank (96.7% of all by its own bench alone), 30 of 30 and control 19 of 20 at the top | sign-off `bench`, `coverage`, `mutants` (bank run 16, top run 16) |
-| bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 16) |
-| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.5% of the core | sign-off `size`, own check `make layout-bank` (bank run 16) |
-| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 16) |
-| top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
-| bank setup at SS, routed | 0.943 ns in every mode | WNS +5.0 ps (capture), +5.6 ps (func and bist), shift +1,826.9 ps; output setup passes | sign-off `slack` (bank run 16) |
-| bank hold | every mode at FF and SS | +3.4 ps worst (FF) | sign-off `slack` (bank run 16) |
-| bank slew and clock slew | Liberty and SDC limits | pass; clock pins 58.3 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 16) |
-| bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 16) |
-| bank clock | inside the top's 595 ps and 100 ps | 243.3 ps arrival at SS, 58.3 ps skew, 31.0 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 16) |
-| top setup and hold, routed | 0.943 ns in every mode | setup -150.7 ps at SS in func, capture, bist and jtag (781 of 11,382 endpoints, the response words from the bottom banks), passing in shift; hold -33.3 ps at FF in every mode (180 endpoints), -20.4 ps at TT, -4.1 ps at SS | sign-off `slack` (top run 16) |
-| top DRC, LVS, routing | clean | DRC: 24 markers, all on the clock trunk's double-width M6 wire (M6.W.3, M6.AUX.3), in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); 7 router violations (6 on the trunk's M6 at two branch points, 1 at a north pin) | sign-off `drc`, `lvs`, `routing` (top run 16) |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 616.7 ps insertion at SS at the top registers (570.1 ps at the bank registers) against 595 ps; skew 109.4 ps at SS; FF passes (427.3 ps, 88.3 ps) | own check `make clock-report` (top run 16, bank run 16) |
-| setup and hold, flat across both levels | 0.943 ns in every mode | setup -298.6 ps at SS in func, capture, bist and jtag (2,912 endpoints), passing in shift; hold -42.6 ps at FF in func (189 endpoints) and -38.7 ps in shift | own check `make flat-timing` (top run 16, bank run 16) |
-| SLVT share | at most 35% per level | bank 0.5%, top 1.3% | own check `make layout-bank` (bank run 16), `make layout-top` (top run 16) |
-| bank IR drop | 1% at 1.25x the heavier load | 0.618% (VDD) and 0.613% (VSS), BIST case 18.4 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 16) |
-| bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 16) |
-| bank power on the workload | recorded | 44.9 mW at TT, 36.1 mW of it in the SRAMs (their Liberty) | sign-off `power` (bank run 16) |
-| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.960% (VDD) and 0.711% (VSS) at 1.25x the BIST load (171.0 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.577% and 1.324%; sign-off reads 1.75% on VDD at workload against 1.6%, worst at `u_bank3` | own check `make ir-top`, sign-off `ir` (top run 16) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank: 16 chains of 375 to 376 flops, 42 lockup latches; top: 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 41 top latches | own checks `make layout-bank` (bank run 16), `make layout-top` (top run 16) |
-| scan-only wire | under 5% of signal wire | bank 5.40% with the scan enable tree counted; top 1.17% with its scan enable tree | own checks `make layout-bank` (bank run 16), `make layout-top` (top run 16) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass; top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 16), `make gate-shift-top` (top run 16) |
-| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 16), `make gate-xcheck-top` (top run 16) |
-| modes closed | func, shift, capture, bist, jtag | bank: every mode at SS, TT and FF; top: setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF in every mode | sign-off (bank run 16, top run 16) |
 
 ## Building and testing
 
@@ -111,9 +117,10 @@ database. Other targets:
 | `make model` | both Murphi models with rumur, outside CI |
 | `make bench` | bench, coverage and mutants at both levels |
 | `make bank-place` | bank flow through placement and its floorplan check |
-| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers whose nets alone are routed again |
+| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again |
 | `make bank-final` | bank clock tree, routing, ECOs, final database, GDS, LEF, Liberty per corner and SDC per mode |
-| `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the two ECO stages, GDS and SDC per mode |
+| `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the name stage, the swap ECO, GDS and SDC per mode |
+| `make top-fix` | the top's second ECO stage on the swap ECO's database (design edits, slew and hold buffers, changed nets routed again), which the final stage does not take |
 | `make checks` | our own checks: layout, IR drop, scan shift, BIST and four-state reset on the netlists, flat timing and the flat clock report |
 | `make views` | the hand-off views of both levels, each read back (below) |
 | `make test-descriptions` | the chain and BIST descriptions in doc/test/ |
@@ -126,8 +133,11 @@ inputs changes. `make signoff` was run once from a clean checkout of 13cd8ec
 and rebuilt both levels with the figures recorded then
 ([runs/clean_build.rst](runs/clean_build.rst)). Both levels of commit b8f2342
 were built stage by stage from an empty build folder on a new machine (bank
-run 16 and top run 16); `make signoff` from a fresh clone has not been run on
-them.
+run 16 and top run 16). Release 1.0's `make signoff` ran in a fresh clone of
+bdd7f4c whose `build/` was linked to the build folder of those runs, so it
+redid no stage whose inputs were unchanged and ran the sign-off command at
+both levels, our own checks and the views. It took 8,793 s and failed, as
+it must while the top is not signed off ([runs/closure.rst](runs/closure.rst), Release 1.0 run).
 
 ## Hand-off views
 
@@ -155,33 +165,38 @@ not time through a clock gate held open by case analysis, so the read-back
 counts the registers behind the bank's gates in shift, capture and bist and
 leaves them to sign-off. The read-back results are in `build/handoff/checks/`.
 
-On the databases of bank run 16, with the hand-off scripts of commit 3b29292
-(whose sessions load the ECO's SLVT flavour) the bank's GDS, LEF and the three timing models were built and
-read back (1,697 ports, each with arcs), and its netlist with the three SPEF
-files passed in func, shift and capture; the rest of that `make views` run,
-the bank's bist mode and every view of the top, had not ended when this
-commit was made, so `make views` has not yet passed on these databases. The
-run before the SLVT fix failed its own read-back (bank input `fill_beat`
-without an arc).
+On the release databases (bank run 17 and top run 17, commit bdd7f4c),
+`make views` ran to its end in this checkout, and release 1.0's `make signoff`
+in a fresh clone then found the views current. All 17 read-backs passed: both GDS files have
+one top cell that covers the die, the abstracts have 1,699 (bank) and 1,894
+(top) pins, each timing model has those ports in OpenROAD and every signal
+port with arcs in OpenSTA (1,697 and 1,892), the physical netlists carry every
+layout instance, and each netlist with its three SPEF files and each mode's
+SDC reads back in every mode. The read-back also times each level through its
+views. At the top it reads setup -60.8 ps at SS in func, capture, bist and
+jtag and hold -38.5 ps at FF, the flow's own constraints' view of the misses
+under Open items. At the bank it reads capture setup -3.3 ps at SS, where
+sign-off reads +5.0 ps; the difference, in capture mode only, has not been
+traced.
 
 ## Open items
 
 Every miss of the sign-off command and of our own checks is listed with its
-figure in `signoff/pending`. The main ones:
+figure in `signoff/pending`. Figures are from release 1.0's run (bank run 17,
+top run 17, commit bdd7f4c) unless a line names another. The main ones:
 
-- Top setup: -150.7 ps at SS on 781 endpoints, led by the response words from the bottom banks, whose routed row steps take 120 to 165 ps each. The flow's ECO and final stages read -51.1 ps on 2 endpoints, because the SPEF that they read leaves every pin inside the kept response-row modules unannotated (STA-1648 "instance not found", which the flow did not stop on), so the ECO never saw these paths. Mending that name mismatch, and stopping the flow on it, comes first; the response chain nets also still run mostly on M3.
-- Top hold: -33.3 ps at FF on 180 endpoints (core requests into the request port copies, L2 fill inputs), -20.4 ps at TT and -4.1 ps at SS. The second ECO stage, which repairs hold and slew with routed buffers, no longer stops on a pin without access (top run 15's DRT-1231), but in top run 16 its router's first pass went over the whole die and was stopped for time, so the final stage takes the swap ECO's database. Its hold repair also left -35.4 ps at the fill inputs, where more delay would cost setup.
-- Top slew: 127 pins over 320 ps at SS on spine nets, and clock slew 99.5 ps at TT on 19 pins led by a top lockup latch's clock; port skew 48.9 ps at TT and 49.2 ps at FF against 47.15 ps (sign-off `electrical`, `clocks`).
+- Top setup: -60.8 ps at SS on 71 endpoints, every one a response word from the bottom banks. The flow now reads the extracted wires as sign-off does (the SPEF had left the pins inside the kept row modules unannotated, STA-1648), and the swap ECO took every cell on these paths to SLVT (9,220 swaps, -150.7 to -60.8 ps). Each row step still takes 111 to 157 ps, most of it in the 130 um of wire between rows, which runs mostly on M3. Repeaters halfway along those wires were tried in the second ECO (369 of them) in a database that did not route clean; repeaters placed before routing, or the chain on upper layers, have not been tried.
+- Top hold: -33.2 ps at FF on 182 endpoints (core requests into the request port copies), -17.1 ps at TT and -4.1 ps at SS (L2 fill inputs). The swap ECO made 13 cells slower for hold and left these. After the second ECO's 175 hold buffers the worst misses were the L2 fill inputs (-32.6 ps at FF once routed; how far the request copies came was not reported), whose registers in the bottom band are clocked about 75 ps after the head band register that the input budget counts from, so more delay there would cost setup.
+- The second ECO stage (`make top-fix`) now runs to its end at the top, with repeaters, a second driver for the slow clock leaf, the trunk rule's M6 at the minimum width and the north pin moved off a strap's end, but its route ended with 229 violations (92 shorts) and its slew repair made a BIST status path fail by 65.8 ps, so the final stage does not take it ([runs/closure.rst](runs/closure.rst)).
+- Top slew: 127 pins over 320 ps at SS on spine nets (worst 485 ps), clock slew 99.5 ps at TT on the 19 sinks of one register leaf, and port skew 48.8 ps at TT and 49.2 ps at FF against 47.15 ps.
 - Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13; no stronger grid over the banks has been tried. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
-- Top routing and DRC: 7 router violations, 6 "Rect Only" on the trunk's wide M6 wire where it meets its row-pair branches and one M7 spacing at a north pin beside a VDD strap, the north edge's form of the fault that the south edge's pins no longer have. The DRC deck finds 24 markers on the same trunk wire (M6 may not bend; M6 vertical width may not be an even multiple of the minimum): its non-default rule doubles the M6 width, which the kit forbids where the wire runs vertically.
-- Top crossings: each top `scan_in[k]` now drives bank k's `scan_in[0]` directly, which sign-off's crossing search reports as an asynchronous input into the bank (8 crossings in func, capture, bist and jtag). `signoff/orris_ic.toml` now lists it with its reason (scheme `other`), after the recorded run, and `signoff run --only crossings` on the same database then passes all 15 items; the whole run has not been repeated with it.
-- Flat timing across both levels: setup -298.6 ps at SS and hold -42.6 ps at FF (`make flat-timing`); flat clock insertion 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
-- Bank scan-only wire is 5.40% of signal wire with the scan enable tree counted, against 5% (bank run 16). The enable tree alone is 2.04% and sits at the Steiner bound for its 6,013 pins, so the chains would have to shorten by a fifth. Two attempts (entering each chain's stretch near the pins, then an Or-opt pass) took it from 5.50%; a third, a walk that crosses clock branches with a lockup latch at each crossing, has not been run ([runs/closure.rst](runs/closure.rst)).
+- Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end; both are mended only in the second ECO's database.
+- Flat timing across both levels: setup -298.6 ps at SS and hold -43.8 ps at FF (`make flat-timing`). Its worst setup path spends 783 ps between the top's request driver and the first cell inside bank 7, where the top's own sign-off passes the same wire, and which of the two is right has not been traced. Flat clock insertion is 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
+- Bank scan-only wire is 5.40% of signal wire with the scan enable tree counted, against 5%. The enable tree alone is 2.04% and sits at the Steiner bound for its 6,013 pins, so the chains would have to shorten by a fifth. Two attempts (entering each chain's stretch near the pins, then an Or-opt pass) took it from 5.50%; a third, a walk that crosses clock branches with a lockup latch at each crossing, has not been run.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
-- `make views` has not yet run to its end on the run-16 databases (see Hand-off views); release 1.0 is not cut, since the top is not signed off.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
-- CI (`.ci/run` on a clean clone of b8f2342 with an empty home) passed in 40 minutes while the top's sign-off DRC and our checks shared the machine; it has not been timed on an idle machine since.
+- CI (`.ci/run` on a clean clone of 2ad4308 with an empty home) passed in 1,376 s, about 23 minutes, while release 1.0's own checks shared the machine; the bank's early checks now run beside the top's early stages (1,669 s for the last landed run before that change). It has not been timed on an idle machine.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
-- The bench cannot reach the BIST engine's mismatch arms, since the SRAM models never fail; those arms are excluded from coverage with that reason, and the control mutant there (survivor 94, `!fail` inverted in `u_bist.fail`) survives. Control mutant 99 (`|live` stuck at 0 in the MSHR's `all_free`) also survives: it drops a term of the bank's drained flag that a checker bound into every bank for one pass over all bench runs (not kept in the repository) never saw change the flag, so it looks redundant; no proof was run.
+- Surviving control mutants. At the bank, 94 (`!fail` inverted in `u_bist.fail`) sits in the BIST engine's mismatch arms, which the bench cannot reach since the SRAM models never fail (those arms are excluded from coverage with that reason), and 99 (`|live` stuck at 0 in the MSHR's `all_free`) drops a term of the bank's drained flag that a checker bound into every bank for one pass over all bench runs (not kept in the repository) never saw change the flag; no proof was run. At the top, 105 (`valid8` stuck at 0 in `u_bank5.u_pipeline.busy`) changes no port: `busy` reaches only the bank's drained flag, and in every cycle with a lookup at cycle 8 that lookup's entry is still counted in its lane buffer, so the lane buffers already hold the flag low. The entry leaves the buffer only by its own pop at the end of cycle 8 or by a fill answer, which needs the lane's MSHR waiting for a fill, and the cycle-8 allocation that starts that wait cancels and blocks every younger lookup of the lane until the answer. A scratch copy with the mutation in all eight banks passed all twelve bench runs, and a checker in a scratch copy of the bank saw the drained flag the same with and without the term in every cycle of those runs (neither kept in the repository). Sign-off's own proof of it ends with no answer, and a bank-level PDR run of the lane-buffer property, with the top's lane and fill credits as assumptions, reached frame 15 without a counterexample and was stopped, so it is not proved.
