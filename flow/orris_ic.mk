@@ -10,6 +10,8 @@ TOP_THREADS := 4
 # The stages from the clock tree on run beside no bank stage, and detailed
 # routing takes most of their time.
 TOP_LATE_THREADS := 8
+# Detailed routing runs alone and takes 14 of the machine's 15 cores.
+TOP_ROUTE_THREADS := 14
 TOP_VT := RVT LVT
 # The ECO may spend SLVT on failing paths, so it and every stage after it know
 # that flavour too.
@@ -73,9 +75,9 @@ $(eval $(call top_stamp,3_pdn,$(TOP_COMMON) flow/orris_ic/pdn.tcl,$(TOP_VT)))
 $(eval $(call top_stamp,4_scan,$(TOP_COMMON) flow/orris_ic/scan.tcl,$(TOP_VT)))
 TOP_LATE := $(TOP_COMMON) flow/orris_ic/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 $(eval $(call top_stamp,5_place,$(TOP_LATE) flow/orris_ic/bind.tcl flow/orris_ic/place.tcl flow/orris_ic/spine_cells.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT)))
-$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/lockups.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/cts_split.tcl flow/orris_ic/lockups.tcl flow/orris_ic/eco_clock_split.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl flow/orris_ic/spine_cells.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
-$(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/flat_names.tcl flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
@@ -117,12 +119,13 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.hash $(TOP_BUILD)/4_scan.odb
 # clock trees, routing and the final database
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.hash $(TOP_BUILD)/5_place.odb
 	$(call top_run,6_cts,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/cts.tcl)
+	$(call top_run,6_cts_split,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/cts_split.tcl)
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/7_grt.hash $(TOP_BUILD)/6_cts.odb
 	$(call top_run,7_grt,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/global_route.tcl)
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.hash $(TOP_BUILD)/7_grt.odb
-	$(call top_run,8_route,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS),flow/orris_ic/detail_route.tcl)
+	$(call top_run,8_route,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_ROUTE_THREADS),flow/orris_ic/detail_route.tcl)
 
 $(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_eco.odb
 	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)

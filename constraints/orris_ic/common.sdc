@@ -20,6 +20,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit on every pin, the bank pins too
+# The standard cells carry the kit's 320 ps limit, and the bank's views carry
+# none, so nothing limited the edge that the top delivers to a bank input. Top
+# run 17's routed top drove 1,949 bank pins over 320 ps (worst 1,578 ps at
+# u_bank7/lane_req_addr[41], six banks on one BUFx8 over 125 fF), which the
+# bank's own first cell then passed on (flat timing, 783 ps in one stage).
+set_max_transition 320 [current_design]
+
 # Mode pins
 # The flow's own constraints (flow.sdc) leave scan_en and test_mode free.
 if {![info exists mode_pins_free]} {

@@ -96,13 +96,18 @@ for {set row 0} {$row < 4} {incr row} {
   dict set taps $row [$block findInst clk_tap_$row]
 }
 
-# The trunk's nets run on M6 and M7 at twice the width and spacing, so that
-# their delay depends less on their neighbours. The taps' nets keep the default
-# rule: they end at the bank clock pins, among the banks' signal pins, where
-# the wider rule left global route in congestion iterations for an hour.
-foreach name {M6 M7} {
+# The trunk's nets run on M6 and M7 at twice the spacing, so that their delay
+# depends less on their neighbours, and on M7 at twice the width. Their M6
+# pieces are short jogs at the buffers and branch points, and the deck forbids
+# an M6 piece under 641 nm whose width is an even multiple of the minimum
+# (M6.W.3) and a bend in M6 (M6.AUX.3): at twice the width, top runs 16 and 17
+# left 24 markers and 6 router violations there, so M6 keeps the minimum width.
+# The taps' nets keep the default rule: they end at the bank clock pins, among
+# the banks' signal pins, where the wider rule left global route in congestion
+# iterations for an hour.
+foreach {name factor} {M6 1.0 M7 2.0} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {$factor * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -199,6 +204,53 @@ clock_tree_synthesis -clk_nets [concat $core_nets [list [$tck_net getName]]] \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
+
+# Long band feeds
+# The tree builder puts a band's root at the centre of its sinks, and the head
+# band's west and east thirds hold the request port registers along the north
+# edge, so their feed buffers beside the trunk drove 238 um of wire to it. That
+# wire's delay is the same at every corner while the other branches' is mostly
+# in cells: in top run 17 the west third's registers were clocked 91 ps after
+# the head band's reference register at FF, which is sign-off's worst hold
+# miss (-33.2 ps, core_req_addr into the request port copies) and its port
+# skew miss (49.2 ps at FF). A feed longer than band_feed_span gets repeaters
+# along its path, up the spine and then along the band, one every
+# band_feed_span at most.
+proc repeat_band_feed {band} {
+  global block band_feed_span band_feed_buffer
+  set feed [$block findInst clk_band_$band]
+  set feed_net [[$feed findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$feed_net getITerms] [$feed findITerm Y]]
+  if {[llength $loads] != 1} {
+    error "cts: the feed of band $band drives [llength $loads] pins, not one"
+  }
+  set load [lindex $loads 0]
+  lassign [centre_of $feed] fx fy
+  lassign [centre_of [$load getInst]] lx ly
+  set rise [expr {abs($ly - $fy)}]
+  set length [expr {abs($lx - $fx) + $rise}]
+  set count [expr {int(ceil($length / $band_feed_span)) - 1}]
+  puts [format "cts: band %s feed runs %.1f um, %d repeaters" $band $length [expr {max(0, $count)}]]
+  if {$count <= 0} return
+  $load disconnect
+  set net $feed_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= $rise} {
+      set x $fx
+      set y [expr {$fy + ($ly > $fy ? $along : -$along)}]
+    } else {
+      set x [expr {$fx + ($lx > $fx ? 1 : -1) * ($along - $rise)}]
+      set y $ly
+    }
+    set net [add_buffer clk_feed_${band}_$index $band_feed_buffer $x $y $net]
+  }
+  $load connect $net
+}
+foreach band [dict keys $bands] {
+  repeat_band_feed $band
+}
+
 # Each band is padded until its mean arrival meets the bank registers' (bank pin
 # arrival plus the bank's own insertion).
 set bank_insertion [exec awk {$1 == "register" {print $4}} $bank_clock_report]
@@ -268,4 +320,5 @@ detailed_placement -max_displacement {250 250}
 check_placement -verbose
 global_connect
 
-write_db $build_dir/6_cts.odb
+# The leaves' slew is judged in a session of its own (cts_split.tcl).
+write_db $build_dir/6_cts_tree.odb

@@ -1,5 +1,8 @@
 # Orris-IC top: a second driver for a clock leaf whose far sinks see a slow edge
 #
+# The tree stage (cts.tcl) splits its leaves with this procedure on placement
+# estimates, and the second ECO (eco_edits.tcl) on extracted parasitics.
+#
 # Top run 16's sign-off read 99.5 ps of clock slew at TT against 60 ps on 19
 # pins, all on one leaf of the register tree (clknet_leaf_6_clk_core_2_out),
 # whose sinks spread over 60 um of the spine, with the top lockup latches and
@@ -14,16 +17,17 @@ proc eco_split_clock_leaves {} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {[$net isSpecial]} continue
+    # Only leaves are split, nets whose every load is a register's or latch's
+    # clock pin, where sign-off's clock slew limit applies. They are found by
+    # their pins, since the tree builder's nets do not all carry the clock type
+    # within the session that built them (top run 18's tree stage found none).
     set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[[$iterm getInst] getMaster] isBlock] ||
-                [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-        # Only leaves are split: sign-off's clock slew limit is on the
-        # registers' and latches' clock pins.
+      } elseif {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
         set sinks {}
         break
       } else {
@@ -35,7 +39,7 @@ proc eco_split_clock_leaves {} {
     if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} {
-      error "eco clock split: the timer has no net [$net getName]"
+      error "clock split: the timer has no net [$net getName]"
     }
     set worst 0.0
     foreach pin [get_pins -of_objects $sta_net] {
@@ -76,10 +80,10 @@ proc eco_split_clock_leaves {} {
       $iterm disconnect
       $iterm connect $twin_net
     }
-    puts [format "eco clock split: %s, worst sink slew %.1f ps, %d of %d sinks to %s at (%.1f, %.1f)" \
+    puts [format "clock split: %s, worst sink slew %.1f ps, %d of %d sinks to %s at (%.1f, %.1f)" \
       [$net getName] $worst [llength $far] [llength $sinks] $name [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
     incr split
   }
-  puts "eco clock split: $split leaves split"
+  puts "clock split: $split leaves split"
   return $split
 }

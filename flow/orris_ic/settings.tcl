@@ -30,7 +30,12 @@ set grid_straps {
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   M7 {width 0.544 spacing 2.156 pitch 5.4 offset 2.0}
 }
-set bank_m7_strap {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
+# The bank grid's M7 pairs stand every 2.7 um, twice as dense as the core
+# grid's: at 5.4 um, sign-off read 1.75% of VDD drop at u_bank3 against 1.6%,
+# all of it from the banks' own current (the grid stage of top run 17, solved
+# by sign-off's script with the banks' 44.9 mW alone, read the same 1.75%),
+# and at 2.7 um the same solve read 1.27%.
+set bank_m7_strap {width 0.544 spacing 0.806 pitch 2.7 offset 1.0}
 # M8 and M9 form a mesh of VDD and VSS pairs every 5 um, so a pad covers three
 # straps of its net. Pairs at the 50 um bump pitch left 40 mV in these layers.
 set bump_strap_width 1.6
