@@ -17,7 +17,7 @@ set clock_buffers [lmap size {4 8 12 16f} {string cat BUFx $size _ASAP7_75t_L}]
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 # worst sink slew of a register leaf at SS on placement estimates, above which
-# the leaf gets a second driver (cts.tcl)
+# the leaf gets a second driver (cts_split.tcl)
 set clock_leaf_slew 45
 # band feeds longer than this get repeaters (cts.tcl)
 set band_feed_span 50.0
@@ -29,9 +29,6 @@ set clock_sink_kinds {register {[A-Z]*} bank {orris_ic_bank}}
 
 # routing
 set route_adjustment 0.25
-# lowest layer of the response chain nets and of the clock nets in global
-# route (global_route.tcl)
-set chain_min_layer M5
 # repair_design's slew margin in percent at global route (global_route.tcl)
 set repair_slew_margin 40
 
