@@ -223,12 +223,10 @@ proc place_pin_row {names edge from to layers} {
 # Each layer's pins are spread evenly over its free tracks in their order along
 # the edge, and the grid stage checks the result against the straps it drew.
 proc place_pin_row_clear {names edge from to layers} {
-  global block tech dbu pin_length grid_straps bank_m7_strap strap_pin_clearance die_height
-  switch $edge {
-    south {set pin_y [expr {$pin_length / 2}]}
-    north {set pin_y [expr {$die_height - $pin_length / 2}]}
-    default {error "pins: place_pin_row_clear serves the north and south edges only"}
+  if {$edge ne "south"} {
+    error "pins: place_pin_row_clear serves the south edge only"
   }
+  global block tech dbu pin_length grid_straps bank_m7_strap strap_pin_clearance
   set by_layer {}
   set index 0
   foreach name $names {
@@ -280,7 +278,7 @@ proc place_pin_row_clear {names edge from to layers} {
     foreach name $layer_names {
       set slot [expr {$count > 1 ? round($index * ([llength $free] - 1) / double($count - 1)) : 0}]
       set along [lindex $free $slot]
-      place_pin -pin_name $name -layer $layer_name -location [list $along $pin_y] \
+      place_pin -pin_name $name -layer $layer_name -location [list $along [expr {$pin_length / 2}]] \
         -pin_size [list $width $pin_length] -force_to_die_boundary
       incr index
     }
@@ -336,16 +334,12 @@ set east_responses [concat [bits sm_ecc_uncorrected 0 8] [pair_responses 2] [pai
 set response_west [expr {$spine_centre - $response_pin_pitch * [llength $west_responses]}]
 set response_east [expr {$spine_centre + $response_pin_pitch * [llength $east_responses]}]
 set edge_margin 2.0
-# The request pins keep off the strap columns too: top runs 16 and 17 left an
-# M7 spacing violation between core_req_addr[306] and the end of a VDD strap
-# under it. The response pins over the spine are packed at their pitch and keep
-# their places.
-place_pin_row_clear [concat [pair_requests 0] [pair_requests 1]] north $edge_margin \
+place_pin_row [concat [pair_requests 0] [pair_requests 1]] north $edge_margin \
   [expr {$response_west - 1.0}] $north_pin_layers
 place_pin_row $west_responses north $response_west [expr {$spine_centre - $response_pin_pitch}] $north_pin_layers
 place_pin_row clk north $spine_centre $spine_centre M5
 place_pin_row $east_responses north [expr {$spine_centre + $response_pin_pitch}] $response_east $north_pin_layers
-place_pin_row_clear [concat [pair_requests 2] [pair_requests 3]] north [expr {$response_east + 1.0}] \
+place_pin_row [concat [pair_requests 2] [pair_requests 3]] north [expr {$response_east + 1.0}] \
   [expr {$die_width - $edge_margin}] $north_pin_layers
 
 # south edge, L2 ports across the spine

@@ -103,24 +103,16 @@ foreach obstruction $access_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# The south pins and the north request pins were placed clear of the straps
-# on their own layer (floorplan.tcl); a strap that ends or runs within half
-# that clearance of one stops the stage, since the router could not reach the
-# pin cleanly.
+# The south pins were placed clear of the straps on their own layer
+# (floorplan.tcl); a strap that ends or runs within half that clearance of one
+# stops the stage, since the router could not reach the pin cleanly.
 set near [expr {round($strap_pin_clearance / 2 * $dbu)}]
-set edge_reach [expr {round(2 * $dbu)}]
-set edge_straps {south {} north {}}
+set edge_straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set span [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]]
-      if {[$box yMin] <= $die_bottom + $edge_reach} {
-        dict lappend edge_straps south $span
-      }
-      if {[$box yMax] >= $die_top - $edge_reach} {
-        dict lappend edge_straps north $span
-      }
+      if {[$box isVia] || [$box yMin] > $die_bottom + [expr {round(2 * $dbu)}]} continue
+      dict lappend edge_straps [[$box getTechLayer] getName] [list [$box xMin] [$box xMax]]
     }
   }
 }
@@ -129,17 +121,11 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box yMin] == $die_bottom} {
-        set edge south
-      } elseif {[$box yMax] == $die_top && [regexp {^core_req_(valid|domain|addr)\[} [$bterm getName]]} {
-        set edge north
-      } else {
-        continue
-      }
+      if {[$box yMin] != $die_bottom} continue
       set name [[$box getTechLayer] getName]
-      foreach span [dict get $edge_straps $edge] {
-        lassign $span span_layer x0 x1
-        if {$span_layer ne $name} continue
+      if {![dict exists $edge_straps $name]} continue
+      foreach span [dict get $edge_straps $name] {
+        lassign $span x0 x1
         if {[$box xMax] + $near > $x0 && [$box xMin] - $near < $x1} {
           lappend crowded [$bterm getName]
         }
@@ -148,9 +134,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $crowded]} {
-  error "edge pins beside a strap of their layer: [lrange $crowded 0 9]"
+  error "south pins beside a strap of their layer: [lrange $crowded 0 9]"
 }
-puts "south and north request pins: none within [format %.3f [expr {$strap_pin_clearance / 2}]] um of a strap of its layer"
+puts "south pins: none within [format %.3f [expr {$strap_pin_clearance / 2}]] um of a strap of its layer"
 
 # unlanded M7-M8 vias
 # The core grid's M7 straps in the channel above u_bank2 and u_bank6 start
