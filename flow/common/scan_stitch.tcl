@@ -3,85 +3,163 @@
 set db [ord::get_db]
 set latch_master [$db findMaster $lockup_latch]
 
-# flops by clock branch
-# Flops on one clock net (the root or one gate's output) are walked together, and the
-# walk is then cut into chains of equal length. A chain so crosses between branches
-# only where one branch's walk ends.
-set branches {}
+# scan flops and their clock branches
+# A clock branch is the flops on one clock net, the root or one gate's output.
+set flops {}
+set branch_ids {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  if {![dict exists $branch_ids $clock]} {
+    dict set branch_ids $clock [dict size $branch_ids]
+  }
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend branches [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+  set point [llength $flops]
+  set scan_inst($point) $inst
+  set scan_x($point) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set scan_y($point) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set scan_branch($point) [dict get $branch_ids $clock]
+  lappend flops $point
 }
 
-proc distance {a b} {
-  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+# The walk may pass from one clock branch to another wherever that shortens it,
+# and each such crossing takes a lockup latch. A crossing is charged as 2.5 um of
+# wire: on the placed bank a crossing latch added 0.8 to 1.7 um of scan wire over
+# a direct join of its two flops and 0.7 um of clock wire to the nearest sink of
+# its branch, besides its cell.
+set crossing_cost [expr {round(2.5 * $dbu)}]
+proc cost {a b} {
+  global scan_x scan_y scan_branch crossing_cost
+  set length [expr {abs($scan_x($a) - $scan_x($b)) + abs($scan_y($a) - $scan_y($b))}]
+  if {$scan_branch($a) != $scan_branch($b) && $scan_branch($a) >= 0 && $scan_branch($b) >= 0} {
+    set length [expr {$length + $crossing_cost}]
+  }
+  return $length
 }
 
-# Two-opt within a window: a stretch of the walk is reversed wherever that shortens it.
-proc shorten {walk window} {
+proc neighbours {points count} {
+  set lists {}
+  foreach a $points {
+    set near {}
+    foreach b $points {
+      if {$b != $a} {
+        lappend near [list $b [cost $a $b]]
+      }
+    }
+    dict set lists $a [lmap entry [lrange [lsort -integer -index 1 $near] 0 [expr {$count - 1}]] {lindex $entry 0}]
+  }
+  return $lists
+}
+
+proc nearest_walk {first points last} {
+  set walk [list $first]
+  set here $first
+  while {[llength $points]} {
+    set best ""
+    set index 0
+    foreach point $points {
+      set step [cost $here $point]
+      if {$best eq "" || $step < $best} {
+        set best $step
+        set best_index $index
+      }
+      incr index
+    }
+    set here [lindex $points $best_index]
+    lappend walk $here
+    set points [lreplace $points $best_index $best_index]
+  }
+  lappend walk $last
+  return $walk
+}
+
+# Two-opt and Or-opt over each point's nearest neighbours. The walk's two ends,
+# the chain's scan pins, stay.
+proc improve {walk near} {
   set count [llength $walk]
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set round 0} {$round < 50} {incr round} {
     set improved 0
-    for {set i 0} {$i < $count - 3} {incr i} {
-      set a [lindex $walk $i]
-      set b [lindex $walk [expr {$i + 1}]]
-      set last [expr {min($i + $window, $count - 2)}]
-      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
-        set c [lindex $walk $j]
-        set d [lindex $walk [expr {$j + 1}]]
-        if {[distance $a $c] + [distance $b $d] < [distance $a $b] + [distance $c $d]} {
-          set walk [lreplace $walk [expr {$i + 1}] $j {*}[lreverse [lrange $walk [expr {$i + 1}] $j]]]
-          set b [lindex $walk [expr {$i + 1}]]
+    set index 0
+    foreach point $walk {
+      set position($point) $index
+      incr index
+    }
+
+    # two-opt: a stretch is reversed so that a point joins a neighbour
+    foreach a $walk {
+      foreach c [dict get $near $a] {
+        set low [expr {min($position($a), $position($c))}]
+        set high [expr {max($position($a), $position($c))}]
+        if {$high < $low + 2} continue
+        set reversed ""
+        if {$high + 1 < $count} {
+          lassign [lrange $walk $low [expr {$low + 1}]] p q
+          lassign [lrange $walk $high [expr {$high + 1}]] r s
+          if {[cost $p $r] + [cost $q $s] < [cost $p $q] + [cost $r $s]} {
+            set reversed [list [expr {$low + 1}] $high]
+          }
+        }
+        if {$reversed eq "" && $low > 0} {
+          lassign [lrange $walk [expr {$low - 1}] $low] p q
+          lassign [lrange $walk [expr {$high - 1}] $high] r s
+          if {[cost $p $r] + [cost $q $s] < [cost $p $q] + [cost $r $s]} {
+            set reversed [list $low [expr {$high - 1}]]
+          }
+        }
+        if {$reversed ne ""} {
+          lassign $reversed first last
+          set walk [lreplace $walk $first $last {*}[lreverse [lrange $walk $first $last]]]
+          for {set index $first} {$index <= $last} {incr index} {
+            set position([lindex $walk $index]) $index
+          }
           set improved 1
         }
       }
     }
-    if {!$improved} break
-  }
-  return $walk
-}
 
-# Or-opt within a window: a run of one to three flops is moved, either way round,
-# to the nearby gap where it adds least, wherever that shortens the walk. The
-# walk's two ends stay.
-proc relocate {walk window} {
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set improved 0
+    # Or-opt: a run of one to three points moves, either way round, into the
+    # gap beside a neighbour where it adds least
     foreach length {1 2 3} {
-      for {set i 1} {$i + $length < [llength $walk] - 1} {incr i} {
+      for {set i 1} {$i + $length < $count} {incr i} {
         set last [expr {$i + $length - 1}]
         set before [lindex $walk [expr {$i - 1}]]
         set after [lindex $walk [expr {$last + 1}]]
-        set first_flop [lindex $walk $i]
-        set last_flop [lindex $walk $last]
-        set gain [expr {[distance $before $first_flop] + [distance $last_flop $after] - [distance $before $after]}]
-        set rest [lreplace $walk $i $last]
+        set first_point [lindex $walk $i]
+        set last_point [lindex $walk $last]
+        set gain [expr {[cost $before $first_point] + [cost $last_point $after] - [cost $before $after]}]
         set best ""
-        set low [expr {max(0, $i - $window)}]
-        set high [expr {min([llength $rest] - 2, $i + $window)}]
-        for {set j $low} {$j <= $high} {incr j} {
-          set a [lindex $rest $j]
-          set b [lindex $rest [expr {$j + 1}]]
-          set base [distance $a $b]
-          set forward [expr {[distance $a $first_flop] + [distance $last_flop $b] - $base}]
-          set backward [expr {[distance $a $last_flop] + [distance $first_flop $b] - $base}]
-          if {$forward < $gain && ($best eq "" || $forward < [lindex $best 0])} {
-            set best [list $forward $j 0]
-          }
-          if {$backward < $gain && ($best eq "" || $backward < [lindex $best 0])} {
-            set best [list $backward $j 1]
+        foreach c [concat [dict get $near $first_point] [dict get $near $last_point]] {
+          set j $position($c)
+          if {$j >= $i - 1 && $j <= $last + 1} continue
+          foreach u [list [expr {$j - 1}] $j] {
+            set v [expr {$u + 1}]
+            if {$u < 0 || $v >= $count || ($u >= $i - 1 && $u <= $last)} continue
+            set pu [lindex $walk $u]
+            set pv [lindex $walk $v]
+            set base [cost $pu $pv]
+            set forward [expr {[cost $pu $first_point] + [cost $last_point $pv] - $base}]
+            set backward [expr {[cost $pu $last_point] + [cost $first_point $pv] - $base}]
+            if {$forward < $gain && ($best eq "" || $forward < [lindex $best 0])} {
+              set best [list $forward $u 0]
+            }
+            if {$backward < $gain && ($best eq "" || $backward < [lindex $best 0])} {
+              set best [list $backward $u 1]
+            }
           }
         }
         if {$best ne ""} {
-          lassign $best cost j reversed
+          lassign $best - u backward
           set run [lrange $walk $i $last]
-          if {$reversed} {
+          if {$backward} {
             set run [lreverse $run]
           }
-          set walk [linsert $rest [expr {$j + 1}] {*}$run]
+          set at [expr {$u < $i ? $u + 1 : $u + 1 - $length}]
+          set walk [linsert [lreplace $walk $i $last] $at {*}$run]
+          set index 0
+          foreach point $walk {
+            set position($point) $index
+            incr index
+          }
           set improved 1
         }
       }
@@ -89,60 +167,6 @@ proc relocate {walk window} {
     if {!$improved} break
   }
   return $walk
-}
-
-# snake walk of each branch
-# For n flops over an area A, strips of sqrt(3 A / n) give the shortest mean step:
-# the step along a strip falls as the strip grows and the step across it rises.
-set walks {}
-foreach clock [lsort -dictionary [dict keys $branches]] {
-  set flops [dict get $branches $clock]
-  set xs [lmap flop $flops {lindex $flop 1}]
-  set ys [lmap flop $flops {lindex $flop 2}]
-  set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0)
-                        * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0))}]
-  set strip [expr {max(1.0, sqrt(3 * $area / [llength $flops]))}]
-  set flops [lmap flop $flops {linsert $flop end [expr {int([lindex $flop 2] / $strip)}]}]
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 3 $flops]
-  set walk {}
-  set row {}
-  set row_index ""
-  foreach flop $flops {
-    set index [lindex $flop 3]
-    if {$index ne $row_index && $row ne {}} {
-      lappend walk {*}[expr {$row_index % 2 ? [lreverse $row] : $row}]
-      set row {}
-    }
-    set row_index $index
-    lappend row $flop
-  }
-  lappend walk {*}[expr {$row_index % 2 ? [lreverse $row] : $row}]
-  dict set walks $clock [shorten [relocate [shorten $walk 24] 40] 24]
-  puts [format "scan: branch %s has %d flops in strips of %.2f um" $clock [llength $flops] \
-    [expr {$strip / double($dbu)}]]
-}
-
-# branches in order
-# The walk starts at the middle of the spine edge. Each next branch is the one whose
-# walk, taken forwards or backwards, starts nearest to where the last one ended.
-set die [$block getDieArea]
-set here [list "" [$die xMax] [expr {([$die yMin] + [$die yMax]) / 2}]]
-set walk_points {}
-while {[dict size $walks]} {
-  set best ""
-  dict for {clock branch} $walks {
-    foreach order [list $branch [lreverse $branch]] {
-      set step [distance $here [lindex $order 0]]
-      if {$best eq "" || $step < [lindex $best 0]} {
-        set best [list $step $clock $order]
-      }
-    }
-  }
-  lassign $best step clock order
-  lappend walk_points {*}[lmap flop $order {lrange $flop 0 2}]
-  set here [lindex $order end]
-  dict unset walks $clock
 }
 
 # The RTL ties scan_out low. The port is taken off that net, and whatever then
@@ -205,62 +229,72 @@ proc add_lockup_latch {name flop output} {
   return $output
 }
 
-# Each chain starts at its scan_in pin and ends at its scan_out pin, and both sit
-# at the middle of the spine edge, while the chain's stretch of the walk may lie
-# anywhere. The stretch is therefore entered where it passes nearest the pins, run
-# to its end, and continued from its start back to the flop before the entry, if
-# that is shorter than running it from start to end.
+# chains by bearing from the scan pins
+# All 32 scan pins sit at the middle of the spine edge. Each chain takes the
+# flops of one wedge around them, in equal numbers, and walks out from its
+# scan_in pin and back to its scan_out pin, so its joins to the pins are short.
 proc pin_point {name} {
   global block
   lassign [[$block findBTerm $name] getFirstPinLocation] found x y
-  return [list "" $x $y]
+  return [list $x $y]
 }
 
-proc step {a b} {
-  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
-}
-
-proc entered {stretch entry exit} {
-  set count [llength $stretch]
-  set best_cost [expr {[step $entry [lindex $stretch 0]] + [step [lindex $stretch end] $exit]}]
-  set best 0
-  for {set index 1} {$index < $count} {incr index} {
-    set cost [expr {[step $entry [lindex $stretch $index]] + [step [lindex $stretch [expr {$index - 1}]] $exit]
-                    + [step [lindex $stretch end] [lindex $stretch 0]]
-                    - [step [lindex $stretch [expr {$index - 1}]] [lindex $stretch $index]]}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $index
-    }
+set pins {}
+set point [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set ends {}
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    lassign [pin_point $name] scan_x($point) scan_y($point)
+    set scan_branch($point) -1
+    lappend ends $point
+    incr point
   }
-  return [concat [lrange $stretch $best end] [lrange $stretch 0 [expr {$best - 1}]]]
+  dict set pins $chain $ends
 }
+set pin_points [concat {*}[dict values $pins]]
+set pin_x [expr {[tcl::mathop::+ {*}[lmap point $pin_points {set scan_x($point)}]] / double([llength $pin_points])}]
+set pin_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points {set scan_y($point)}]] / double([llength $pin_points])}]
+
+# The wedges run from north through west to south, and so do the chains' pins.
+set bearings [lmap point $flops {
+  list $point [expr {atan2($pin_x - $scan_x($point), $scan_y($point) - $pin_y)}]
+}]
+set order [lmap entry [lsort -real -index 1 $bearings] {lindex $entry 0}]
+set heights [lmap chain [dict keys $pins] {list $chain $scan_y([lindex [dict get $pins $chain] 0])}]
+set chain_order [lmap entry [lsort -integer -decreasing -index 1 $heights] {lindex $entry 0}]
 
 # stitch
-set total [llength $walk_points]
+set total [llength $order]
 set latches 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $total / $scan_chains}]
-  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-  set stretch [lrange $walk_points $first $last]
-  set stretch [entered $stretch [pin_point "scan_in\[$chain\]"] [pin_point "scan_out\[$chain\]"]]
+for {set wedge 0} {$wedge < $scan_chains} {incr wedge} {
+  set chain [lindex $chain_order $wedge]
+  set members [lrange $order [expr {$wedge * $total / $scan_chains}] [expr {($wedge + 1) * $total / $scan_chains - 1}]]
+  lassign [dict get $pins $chain] scan_in scan_out
+  set walk [nearest_walk $scan_in $members $scan_out]
+  set walk [improve $walk [neighbours [concat $scan_in $members $scan_out] 10]]
+
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""
-  set branch 0
-  foreach flop [lmap point $stretch {lindex $point 0}] {
-    set clock [[$flop findITerm CLK] getNet]
-    if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
-      set source [add_lockup_latch "scan_lockup_${chain}_$branch" $previous ""]
-      incr branch
-      incr latches
+  set crossings 0
+  set length 0
+  foreach point [lrange $walk 1 end-1] {
+    if {$previous ne ""} {
+      set length [expr {$length + abs($scan_x($point) - $scan_x($previous)) + abs($scan_y($point) - $scan_y($previous))}]
+      if {$scan_branch($point) != $scan_branch($previous)} {
+        set source [add_lockup_latch "scan_lockup_${chain}_$crossings" $scan_inst($previous) ""]
+        incr crossings
+        incr latches
+      }
     }
+    set flop $scan_inst($point)
     [$flop findITerm SI] connect $source
-    set previous $flop
     set source [[$flop findITerm QN] getNet]
+    set previous $point
   }
-  add_lockup_latch "scan_lockup_${chain}_end" $previous [free_port "scan_out\[$chain\]"]
+  add_lockup_latch "scan_lockup_${chain}_end" $scan_inst($previous) [free_port "scan_out\[$chain\]"]
   incr latches
-  puts "scan: chain $chain holds [expr {$last - $first + 1}] flops and $branch branch crossings"
+  puts [format "scan: chain %d holds %d flops, %.1f um between them, and %d branch crossings" \
+    $chain [llength $members] [expr {$length / double($dbu)}] $crossings]
 }
 global_connect
 puts "scan: $total flops in $scan_chains chains, $latches lockup latches"
