@@ -108,8 +108,97 @@ without moving the flops. The chains would have to come down by a fifth. The
 walk keeps each clock branch's flops together, so that a chain needs a lockup
 latch only where a branch's walk ends (42 latches). A trial walk over the
 final placement that ignored the branches was 35% shorter but changed branch
-3,350 times; with a cost of 3 um for each change it changed 837 times. That
-third attempt, a lockup latch at hundreds of crossings, has not been run.
+3,350 times; with a cost of 3 um for each change it changed 837 times.
+
+Walk across clock branches
+--------------------------
+
+The third attempt lets a chain cross between clock branches wherever that
+shortens it, with a lockup latch at each crossing, clocked by the branch it
+leaves (commit 9e6e37d, ``flow/common/scan_stitch.tcl``). Each chain takes the
+flops of one wedge around the scan pins, 375 or 376 of them, so that it walks
+out from its ``scan_in`` pin and back to its ``scan_out`` pin; cutting one walk
+over the whole bank into 16 stretches had left each chain up to 60 um from its
+pins. Within a wedge the walk starts from the nearest neighbour and is then
+shortened by two-opt and Or-opt over each flop's ten nearest neighbours, the
+two pins fixed.
+
+The walk charges each crossing 2.5 um. On the placed bank of the unchanged
+flow, the 26 latches at branch changes added 1.7 um of scan wire each over a
+direct join of their two flops (1.1 um on the data input's branch, the rest on
+the output net), and their clock pins sat 0.7 um from the nearest sink of
+their branch. On the placed trial bank the 363 crossing latches added 0.8 um
+each, and 0.7 um again on the clock. Over the same global placement, the
+walk's estimate (flop steps, pin joins, and 1.7 um a crossing) was flat
+between 1.5 and 3 um a crossing: 9,421 um at 1.5 um (854 crossings), 9,380 um
+at 2 um (491), 9,350 um at 2.5 um (364), 9,560 um at 3 um (305) and 9,632 um
+at 4 um (218), against 11,578 um for the branch-keeping walk. The charge sits
+at the upper end of that range, since each latch is also a cell and a clock
+sink.
+
+Both placements came from the same flow at 4 threads in one build folder, and
+global placement gave the same flop positions in both (the chains are
+stitched after it). The layout check on the placed databases
+(``CHECK_STAGE=place``, half-perimeter wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed bank
+     - scan-only nets (um)
+     - scan enable tree (um)
+     - shared-net branches (um)
+     - share of signal wire
+     - lockup latches
+     - mean step
+     - utilization
+   * - branches kept together
+     - 1,472 (94 nets)
+     - 4,655
+     - 10,411
+     - 5.18%
+     - 42
+     - 1.78 um
+     - 53.6%
+   * - walk across branches
+     - 957 (429 nets)
+     - 4,653
+     - 8,930
+     - 4.58%
+     - 380
+     - 1.45 um
+     - 53.9%
+
+The routed trial bank (``make bank-final`` and ``make layout-bank`` at 4
+threads) passes every item of the layout check, scan wire at 4.94%:
+
+.. code-block:: text
+
+   PASS utilization: 55.0% of the core, fillers left out (52% +- 3)
+   PASS slvt_share: 0.9% SLVT of 35652 cells (at most 35%), 9996 LVT, 25326 RVT
+   PASS scan_lengths: chains of 375 to 376 flops, 0.27% apart (at most 1%)
+   PASS lockup_latches: 380 latches, one at the end of every chain and at every change of clock branch (17 branches)
+   PASS scan_order: mean step 1.45 um over 5997 steps (at most 5), 0.03% over 40 um (at most 1%), longest 114.48 um
+   PASS scan_wire: 4.94% of 399869.27 um of signal wire (under 5%): 2658.60 um on 723 scan-only nets (routed), 8060.60 um on the 259 nets of scan_en and its buffers, and 9050.74 um estimated on 5786 branches of shared nets
+
+The margin is thin on two counts. The scan wire came down by 1,312 um to
+19,770 um, but the signal wire also rose, from about 390,400 um in bank runs
+15 to 17 (8 threads) to 399,869 um; over the old total the same scan wire
+would read 5.06%. No routed bank of the unchanged flow at 4 threads was made
+to tell how much of that rise is the thread count. And the utilization reads
+55.0% against a limit of 55%, from 54.5% in bank run 17: the 338 extra
+latches are 74 um2 of cells.
+
+The final database has 294 more scan-only nets than the placed one (723
+against 429) and 226 fewer shared-net branches (5,786 against 6,012), and its
+scan-only nets take 2,659 um routed where placement estimated 957 um. Which
+cells the later stages put on those scan connections has not been traced.
+
+The swap ECO started from -104.8 ps (bank run 16: -76.5 ps) and swapped 798
+cells (335) to reach +1.0 ps, short of its 10 ps aim; the second ECO read +5.6
+ps and added nothing. The final stage reads setup +5.6 ps, the worst path from
+``scan_lockup_2_end`` to ``scan_out[2]``, and hold +1.4 ps on a shift path
+between two flops of one lane queue entry.
 
 Bank run 16
 ===========
