@@ -200,6 +200,17 @@ ps and added nothing. The final stage reads setup +5.6 ps, the worst path from
 ``scan_lockup_2_end`` to ``scan_out[2]``, and hold +1.4 ps on a shift path
 between two flops of one lane queue entry.
 
+The sign-off command on the trial bank (its own output folder) passes slack
+in every mode: setup +0.3 ps at SS in func and bist and +0.4 ps in capture
+(``miss_take`` into ``u_mshr.state[3][0]``), +1,822 ps in shift; hold +1.4 ps
+at FF in every mode, shift included (the same lane queue path), +11.3 ps at
+TT and +20.8 ps at SS. It fails ``clocks`` on clock slew at TT: 61.4 ps
+against 60 ps at ``scan_lockup_15_5/CLK``, 3 of 6,393 clock pins over, in
+every mode (bank run 16: 58.3 ps). That latch is on the ungated tree and
+shares its leaf with six of the latches that end chains at the ``scan_out``
+pins. The clock tree takes the crossing latches as sinks like the flops, and
+no leaf was split or sized for them.
+
 Bank run 16
 ===========
 
