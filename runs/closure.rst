@@ -211,6 +211,12 @@ shares its leaf with six of the latches that end chains at the ``scan_out``
 pins. The clock tree takes the crossing latches as sinks like the flops, and
 no leaf was split or sized for them.
 
+The run ends ``SIGNOFF FAIL``: 27 checks pass, and ``clocks`` and ``record``
+fail. The record check compares with the recorded bank run, and three figures
+moved past their tolerance: cell area 5,248.5 um2 against 5,138.5 (within
+103), timed endpoints 66,178 against 64,826 (within 1,300) and wire length
+410,190 um against 400,640 (within 8,010). The run was not recorded.
+
 Bank run 16
 ===========
 
