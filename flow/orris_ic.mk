@@ -17,7 +17,7 @@ TOP_VT := RVT LVT
 # that flavour too.
 TOP_ECO_VT := RVT LVT SLVT
 # the second ECO's edits of the routed database
-TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_repeaters.tcl flow/orris_ic/eco_clock_split.tcl
+TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_repeaters.tcl flow/common/eco_clock_split.tcl
 # Synthesis, floorplan and scan read the placed bank's views, so that CI can run
 # them early. Placement and every later stage read the routed bank's views,
 # because the placed views give the bank's outputs a negative clock-to-output
@@ -75,7 +75,7 @@ $(eval $(call top_stamp,3_pdn,$(TOP_COMMON) flow/orris_ic/pdn.tcl,$(TOP_VT)))
 $(eval $(call top_stamp,4_scan,$(TOP_COMMON) flow/orris_ic/scan.tcl,$(TOP_VT)))
 TOP_LATE := $(TOP_COMMON) flow/orris_ic/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 $(eval $(call top_stamp,5_place,$(TOP_LATE) flow/orris_ic/bind.tcl flow/orris_ic/place.tcl flow/orris_ic/spine_cells.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT)))
-$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/cts_split.tcl flow/orris_ic/lockups.tcl flow/orris_ic/eco_clock_split.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/cts_split.tcl flow/orris_ic/lockups.tcl flow/common/eco_clock_split.tcl flow/common/clock_arrival.tcl build/orris_ic_bank/reports/10_final_clock.txt,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl flow/orris_ic/spine_cells.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/flat_names.tcl flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))

@@ -17,7 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_propagated_clock [all_clocks]
 
 set eco_clock_slew $clock_leaf_slew
-source [file join [file dirname [info script]] eco_clock_split.tcl]
+source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   if {![eco_split_clock_leaves]} break

@@ -152,6 +152,6 @@ set eco_repeater_slack 10
 set eco_repeater_cell BUFx6f_ASAP7_75t_SL
 set eco_clock_slew 75
 source $::env(FLOW_DESIGN_DIR)/eco_repeaters.tcl
-source $::env(FLOW_DESIGN_DIR)/eco_clock_split.tcl
+source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
 eco_split_clock_leaves

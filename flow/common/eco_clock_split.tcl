@@ -1,7 +1,8 @@
-# Orris-IC top: a second driver for a clock leaf whose far sinks see a slow edge
+# Orris-IC: a second driver for a clock leaf whose far sinks see a slow edge
 #
-# The tree stage (cts.tcl) splits its leaves with this procedure on placement
-# estimates, and the second ECO (eco_edits.tcl) on extracted parasitics.
+# The top's tree stage (orris_ic/cts_split.tcl) splits its leaves with this
+# procedure on placement estimates, and the top's second ECO
+# (orris_ic/eco_edits.tcl) on extracted parasitics.
 #
 # Top run 16's sign-off read 99.5 ps of clock slew at TT against 60 ps on 19
 # pins, all on one leaf of the register tree (clknet_leaf_6_clk_core_2_out),
