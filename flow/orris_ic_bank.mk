@@ -62,7 +62,7 @@ $(eval $(call bank_stamp,5_repair,$(BANK_COMMON) flow/common/repair.tcl,$(BANK_T
 $(eval $(call bank_stamp,6_place,$(BANK_COMMON) flow/common/detail_place.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,6_place_report,$(BANK_COMMON) flow/common/report_timing.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 BANK_LATE := $(BANK_COMMON) $(BANK_FINISH)
-$(eval $(call bank_stamp,7_cts,$(BANK_LATE) flow/common/cts.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,7_cts,$(BANK_LATE) flow/common/cts.tcl flow/common/cts_split.tcl flow/common/eco_clock_split.tcl flow/common/clock_arrival.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,8_grt,$(BANK_LATE) flow/common/global_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_route,$(BANK_LATE) flow/common/detail_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_eco,$(BANK_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
@@ -117,6 +117,7 @@ $(BANK_BUILD)/views_place/orris_ic_bank.lef: $(BANK_BUILD)/views_place.hash $(BA
 # clock tree, routing and the final database
 $(BANK_BUILD)/7_cts.odb: $(BANK_BUILD)/7_cts.hash $(BANK_BUILD)/6_place.odb
 	$(call bank_run,7_cts,flow/common/cts.tcl)
+	$(call bank_run,7_cts_split,flow/common/cts_split.tcl)
 
 $(BANK_BUILD)/8_grt.odb: $(BANK_BUILD)/8_grt.hash $(BANK_BUILD)/7_cts.odb
 	$(call bank_run,8_grt,flow/common/global_route.tcl,FLOW_PREVIOUS=7_cts FLOW_STAGE=8_grt)

@@ -1,4 +1,4 @@
-# Clock tree stage: register tree, SRAM clock pins on it, then repair with propagated clocks
+# Clock tree stage: register tree and the SRAM clock pins on it
 
 set previous_stage 6_place
 source $::env(FLOW_COMMON_DIR)/load.tcl
@@ -216,21 +216,7 @@ for {set round 0} {$round < 6} {incr round} {
   [$sram_root findITerm A] disconnect
   [$sram_root findITerm A] connect [lindex $chain $level]
 }
-
-# constraints against the built tree
-# Port budgets count from the registers' mean arrival once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-write_clock_summary [clock_sink_arrivals] $clock_sink_kinds $build_dir/reports/7_cts_clock.txt
-puts [read [open $build_dir/reports/7_cts_clock.txt]]
-
-# timing repair
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 check_placement -verbose
-global_connect
 
-write_db $build_dir/7_cts.odb
+# The leaves' slew is judged in a session of its own (cts_split.tcl).
+write_db $build_dir/7_cts_tree.odb

@@ -1,8 +1,9 @@
 # Orris-IC: a second driver for a clock leaf whose far sinks see a slow edge
 #
 # The top's tree stage (orris_ic/cts_split.tcl) splits its leaves with this
-# procedure on placement estimates, and the top's second ECO
-# (orris_ic/eco_edits.tcl) on extracted parasitics.
+# procedure on placement estimates, the top's second ECO (orris_ic/eco_edits.tcl)
+# on extracted parasitics, and the bank's tree stage (cts_split.tcl) on
+# placement estimates.
 #
 # Top run 16's sign-off read 99.5 ps of clock slew at TT against 60 ps on 19
 # pins, all on one leaf of the register tree (clknet_leaf_6_clk_core_2_out),
@@ -12,8 +13,12 @@
 # exceeds eco_clock_slew gets a twin of its driver, fed from the same net and
 # placed at the centre of the half of the sinks farther from the driver, which
 # then drive from it.
+#
+# A leaf that also drives one of the tree builder's dummy loads (clkload*) is
+# left alone unless dummy_loads is keep, in which case the dummy load stays on
+# the first driver. The top passes nothing, so its leaves are judged as before.
 
-proc eco_split_clock_leaves {} {
+proc eco_split_clock_leaves {{dummy_loads skip_leaf}} {
   global block eco_clock_slew
   set dbu [$block getDbUnitsPerMicron]
   set split 0
@@ -28,6 +33,8 @@ proc eco_split_clock_leaves {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {$dummy_loads eq "keep" && [string match clkload* [[$iterm getInst] getName]]} {
+        continue
       } elseif {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
         set sinks {}
         break

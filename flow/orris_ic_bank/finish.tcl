@@ -17,6 +17,11 @@ set sram_clock_buffer BUFx4_ASAP7_75t_$flavour
 # margin of 20 put 716 hold buffers in at global route, whose incremental
 # reroute then ran for 30 minutes without an end, so it stays at 10.
 set hold_margin 10
+# worst sink slew of a register leaf at SS on placement estimates, above which
+# the leaf gets a second driver (cts_split.tcl). The failing leaf of the trial
+# bank read 49.9 ps here and 61.4 ps at TT once routed, so 48.8 ps would just
+# meet 60 ps. The next leaf read 44.9 ps here and 40.4 ps routed.
+set clock_leaf_slew 45
 
 # repair margins at global route
 # Once routed and extracted, the bank read setup up to 45 ps and slew up to 7%
