@@ -207,7 +207,7 @@ at FF in every mode, shift included (the same lane queue path), +11.3 ps at
 TT and +20.8 ps at SS. It fails ``clocks`` on clock slew at TT: 61.4 ps
 against 60 ps at ``scan_lockup_15_5/CLK``, 3 of 6,393 clock pins over, in
 every mode (bank run 16: 58.3 ps). That latch is on the ungated tree and
-shares its leaf with six of the latches that end chains at the ``scan_out``
+shares its leaf with the 16 latches that end chains at the ``scan_out``
 pins. The clock tree takes the crossing latches as sinks like the flops, and
 no leaf was split or sized for them.
 
@@ -216,6 +216,94 @@ fail. The record check compares with the recorded bank run, and three figures
 moved past their tolerance: cell area 5,248.5 um2 against 5,138.5 (within
 103), timed endpoints 66,178 against 64,826 (within 1,300) and wire length
 410,190 um against 400,640 (within 8,010). The run was not recorded.
+
+Split of the slow clock leaf
+----------------------------
+
+The three pins over the slew limit (``scan_lockup_15_5``, and
+``rsp_valid`` and ``rsp_error`` of ``g_lane[3].u_queue``, 61.3 to 61.4 ps at
+TT) hang on ``clknet_leaf_38_clk_regs``, a ``BUFx16f`` leaf of the ungated
+tree at (175.2, 39.8) um. Its 31 sinks and one dummy load of the tree builder
+span 51 um, within the builder's 60 um cluster limit: the 16 chain-end
+latches and two lane 2 queue flops by the scan pins, then 18 um south to the
+three failing sinks at y = 21.5 um and 18 um west to six ``answer_parity``
+flops of the fill unit, two crossing latches and two queue read pointers. On
+placement estimates, in a session that read the tree's database, the leaf's
+worst sink read 49.9 ps at SS, the worst leaf of the bank, but the failing
+pins only 39.4 ps; global route read them at 58.4 ps at TT, and the routed,
+extracted database at 61.4 ps.
+
+We moved the top's leaf split procedure to ``flow/common/eco_clock_split.tcl``
+and gave the bank's tree stage a second session for it. ``cts.tcl`` now ends
+with the tree and the SRAM branch (``7_cts_tree.odb``); ``cts_split.tcl``
+reads that, gives each register leaf whose worst sink reads over
+``clock_leaf_slew`` at SS a second driver at the centre of its farther half,
+then reads the constraints again and repairs timing as the stage did before.
+The failing leaf read 49.9 ps at SS estimated and 61.4 ps at TT routed, so
+60 ps routed comes to about 48.8 ps estimated; we set 45 ps for margin. The
+next leaf read 44.9 ps estimated and 40.4 ps routed, and stays whole.
+
+The procedure as the top uses it passes over any leaf that also drives a
+dummy load, because the load's input is not a clock pin, and leaf 38 drives
+``clkload31``. The bank calls it with ``keep``, which leaves dummy loads on the
+first driver and judges the leaf by its register and latch sinks. The top's
+calls are unchanged, so a top leaf with a dummy load is still not judged.
+
+The tree stage split that one leaf, and the second round found none:
+
+.. code-block:: text
+
+   clock split: clknet_leaf_38_clk_regs, worst sink slew 49.9 ps, 16 of 31 sinks to clkbuf_leaf_38_clk_regs_far at (167.0, 37.4)
+   clock split: 1 leaves split
+   clock split: 0 leaves split
+
+The rebuilt bank has been taken through global route only. Figures below
+come from sessions that read each stage's database with the flow's
+constraints, placement estimates at the tree stage and global-route
+estimates after it; on the trial bank, global route read the failing pins
+3 ps under the routed figure and leaf 42 5 ps over it (51.7 ps against 46.6
+ps routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial bank
+     - leaf split
+   * - leaves over 45 ps at SS, placement estimates
+     - 1 (49.9 ps)
+     - 0 (worst 44.9 ps)
+   * - leaf 38 at SS, placement estimates
+     - 49.9 ps
+     - 21.7 ps and 31.1 ps (twin)
+   * - ``scan_lockup_15_5/CLK`` at TT, global route
+     - 58.4 ps
+     - 26.4 ps
+   * - worst leaf at TT, global route
+     - 58.4 ps (leaf 38)
+     - 53.2 ps (leaf 42)
+   * - setup at SS, hold at FF, global route
+     - -79.5 ps, +7.0 ps
+     - -74.6 ps, +7.4 ps
+   * - setup TNS at SS, global route
+     - -1,020 ps
+     - -2,459 ps
+   * - clock slew at TT, sign-off
+     - 61.4 ps
+     - not run
+   * - setup at SS, hold at FF, sign-off
+     - +0.3 ps, +1.4 ps
+     - not run
+   * - scan wire, ``make layout-bank``
+     - 4.94%
+     - not run
+
+Detailed routing, both ECOs, the final stage, ``make layout-bank`` and the
+sign-off run with ``--record`` have not been run on the split tree: detailed
+routing alone took 4,743 s at 4 threads on the trial bank. The record figures
+are not written, and the pending row on bank scan wire stays until the
+rebuilt bank passes the layout check. The larger TNS at global route is for
+the ECOs to take up; whether they close it as on the trial bank is open.
 
 Bank run 16
 ===========
