@@ -727,22 +727,164 @@ skew at SS (85 pass, 15 fail). ``make views`` had already run
 on the same databases in the main checkout (17 read-backs passed), so the
 target found them current.
 
+Top run 18
+==========
+
+Top run 18 rebuilt both levels from an empty build folder on a new machine, at
+commit c953d80 (``make -j2 top-final``, the bank at 8 threads, the top at 4
+through placement and 8 after it). Bank run 18 gave bank run 17's figures
+stage by stage: the ECO swapped 335 cells and read setup +10.0 ps and hold
++3.4 ps, as before. The top took one change for each class of top run 17's
+misses, at the stage where the class starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss in top run 17
+     - cause
+     - change in top run 18
+   * - ``drc`` (24 markers) and ``routing`` (6 Rect Only) on the trunk's M6
+     - the trunk rule doubled the wire width on M6 too, which M6.W.3 and
+       M6.AUX.3 forbid on short and bent M6 pieces
+     - the trunk rule keeps M6 at its minimum width with double spacing, and
+       M7 at double width and spacing (``cts.tcl``)
+   * - ``routing``: M7 spacing at ``core_req_addr[306]``
+     - the north request pins were spread in their order with no regard to
+       the strap columns
+     - both north request rows take the tracks that clear the straps, as the
+       south pins do, and the grid stage's check covers them; on top run 17's
+       floorplan the check fails (``core_req_addr[112]`` first) (taken back,
+       see below)
+   * - ``ir``: 1.75% on VDD at ``u_bank3``
+     - the banks' own current, which the bank grid's M7 pairs every 5.4 um
+       carry to M8
+     - bank grid M7 pairs every 2.7 um; sign-off's IR script for top run 17,
+       solved again with only the banks' load, read 1.75% at 5.4 um and 1.27%
+       (8.92 mV) at 2.7 um
+   * - ``clocks``: 99.5 ps of clock slew on the 19 sinks of one register leaf
+     - a leaf of 40 sinks whose slew reads low before routing
+     - a stage after the tree (``cts_split.tcl``) gives every register leaf
+       whose worst sink reads over 45 ps at SS a second driver; in top run 18
+       one leaf read 52.0 ps and was split
+   * - ``clock-report``: insertion and skew at the top registers
+     - band 0's east and west parts hang on 228 and 239 um of wire from
+       their spine tap, which top run 17 left unbuffered
+     - repeaters (BUFx12) every 50 um along those feeds, four on each
+   * - ``slack``: each response row step took 111 to 157 ps, mostly on M3
+     - the router has no layer range of a net's own
+     - the long row-step nets (``response_repeater_*_out``) take the clock
+       type during global route, which gives them the clock layers (M5 to
+       M7), and their own type again before the database is written (taken
+       back, see below)
+   * - ``electrical``: 127 slew pins on spine nets
+     - placement estimates read 1.45 to 1.75 times low on these nets against
+       sign-off
+     - ``repair_design`` at global route aims 40% under the limit
+   * - ``flat-timing``: 783 ps in one stage into bank 7
+     - the bank's views carry no slew limit, so the top drove 1,949 bank pins
+       over 320 ps (worst 1,578 ps at ``u_bank7/lane_req_addr[41]``, six banks
+       on one BUFx8)
+     - ``set_max_transition 320`` on the whole top in the SDC
+
+Placement then read WNS -18.3 ps and TNS -133 ps at SS after repair, where
+``repair_design`` had met 835 slew violations with 3,290 buffers, most of them
+on nets into the banks. The tree put the bank clock pins at 294.7 to 302.3 ps
+and the top registers at 529.1 to 579.2 ps (mean 562.0 ps) at SS, against
+565.9 ps at the bank registers.
+
+Both forms of global route failed:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route on top run 18's tree (commit c953d80)
+     - overflow after the extra iterations
+     - wirelength (um)
+   * - every chain net on M5 to M7 (9,248 nets)
+     - 6,426 (M5 5,051, M6 881, M7 485)
+     - 1.94 million
+   * - the long row-step nets on M5 to M7 (4,624 nets)
+     - 6,590 (M5 5,110, M6 940, M7 518)
+     - 1,944,993
+   * - no net marked
+     - 276 (M7 238, M6 14, M2 10), after 20 iterations, the trunk rule
+       dropped from ``clk_root_out`` and 20 more
+     - 1,943,196
+
+Marking the row-step nets costs M5 far more than the spine holds, so that
+change does not serve in this form and was taken out (commit 06b62a2). Without
+it, the 2D overflow is 38 in 31 gcells, all in the spine beside band 0 at x
+183 to 218 um and y 399 to 420 um, west of the trunk, where the response order
+and merge logic of the four pairs stands at 39% cell area against 32% to the
+east.
+
+To find which change crowds that spot, the top was rebuilt from the floorplan
+three times, each with one of the changes before placement taken back and no
+net marked, in build folders of their own at 3 or 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taken back
+     - placement (WNS, TNS)
+     - first global route
+     - wirelength (um)
+   * - none (top run 18)
+     - -18.3 ps, -133 ps
+     - 276 overflow after 40 extra iterations
+     - 1,943,196
+   * - the slew limit at the bank pins (1,941 buffers at placement against 3,290)
+     - -17.9 ps, -135 ps
+     - still in its extra iterations after 14 of them, stopped
+     - not reached
+   * - the bank grid's M7 pitch, 5.4 um again
+     - -30.6 ps, -604 ps
+     - no overflow
+     - 1,753,777
+   * - the north request pins in their order along the edge
+     - -23.4 ps, -279 ps
+     - no overflow
+     - 1,785,789
+
+The denser bank grid and the new north pin rows each pass alone and fail
+together. The bank grid closes a sign-off class (``ir``), while the pin rows
+mend one router violation, so the north pins go back to their order and the
+grid stage checks the south pins only, as in top run 17 (commit 6c73e91). The
+flow of that commit is the third trial's, which ran at 3 threads where the
+flow runs at 4 and 8. The trial with the old grid pitch ran through the whole
+global-route stage: after the repairs it read setup -60.4 ps at SS (TNS
+-3.27 ns), hold +6.4 ps, with 539 slew buffers at the 40% margin and 967 hold
+buffers, where top run 16 read -48.7 ps.
+
+Top run 18 was not taken further. Detailed routing, the ECO, the final stage
+and sign-off have not been run on any of its forms, so none of its changes has
+a routed or signed-off figure yet, and the release figures stay those of top
+run 17.
+
 What was not run
 ================
 
 - The response chain nets still run mostly on M3 (54% of their routed wire in
   top run 13, 36 ohm/um), where each row step took 132 to 162 ps, and 111 to
   157 ps in top run 17 with every cell SLVT. No per-net layer range exists in
-  this OpenROAD, and the two global-route trials above did not serve. Repeaters
-  placed before routing, along the span, have not been tried; those that the
-  second ECO put in top run 17 went with a database that did not route clean.
+  this OpenROAD; the two global-route trials above and the clock-type marking
+  of top run 18 did not serve. Repeaters placed before routing, along the
+  span, have not been tried; those that the second ECO put in top run 17 went
+  with a database that did not route clean.
 - Sign-off's DRC at the top checks a fifth of the die's windows (495 of
   2,475), as the command does for every large die; no setting runs them all.
-- The trunk's M6 rule, the north pin beside the strap's end and the slow clock
-  leaf are mended only in the second ECO's database of top run 17, which the
-  final stage does not take. The same edits at the tree and floorplan stages
-  need a new top run from the floorplan.
-- No stronger top grid over the banks has been tried for the IR drop.
+- The trunk rule's M6 at the minimum width, the leaf split, the band feed
+  repeaters, the bank grid's M7 at 2.7 um, the repair at global route with a
+  slew margin and the slew limit at the bank pins are in the flow since top
+  run 18 and have no routed figure yet. The north pin beside the strap's end
+  is mended only in the second ECO's database of top run 17.
+- The bank's walk across clock branches and its leaf split are in the flow,
+  and the bank with both has been taken through global route only; no top has
+  been built on it.
 - Hold at the L2 fill inputs: the bottom band's registers are clocked about
   75 ps after the head band's reference register at FF, and hold repair
   stops there since more delay would cost setup. The band balance at FF has

@@ -336,6 +336,66 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 229 router violations (92 shorts)
      - not measured
      - :doc:`closure`
+   * - bank 18: bank 17's flow from an empty build folder
+     - final (views for top run 18)
+     - +10.0 (flow, swap ECO)
+     - 0
+     - 0
+     - +3.4 ps (flow, swap ECO)
+     - 0
+     - not run
+     - not measured
+     - :doc:`closure`
+   * - bank walk trial: chains cross clock branches with a lockup latch at each crossing
+     - final; sign-off run (not recorded), SIGNOFF FAIL on clocks and record
+     - +0.3 (sign-off, func SS)
+     - 0
+     - 0
+     - +1.4 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,249 (sign-off)
+     - :doc:`closure`
+   * - bank walk trial with the leaf split
+     - global route
+     - -74.6 (flow, global route)
+     - -2.46
+     - not counted
+     - +7.4 ps at FF (flow)
+     - 0
+     - not run
+     - not measured
+     - :doc:`closure`
+   * - top 18: every change of c953d80 from an empty build folder
+     - global route, failed (GRT-0116)
+     - -18.3 at placement
+     - -0.133 at placement
+     - not counted
+     - not run
+     - 6,590 with the chain nets marked; 276 without
+     - not run
+     - not measured
+     - :doc:`closure`
+   * - top 18, bank grid M7 at 5.4 um again (trial)
+     - global route
+     - -60.4 (flow, global route)
+     - -3.27
+     - not counted
+     - +6.4 ps (flow, global route)
+     - 0
+     - not run
+     - not measured
+     - :doc:`closure`
+   * - top 18, north request pins in their order again (trial, the flow of 6c73e91)
+     - global route
+     - -23.4 at placement
+     - -0.279 at placement
+     - not counted
+     - not run
+     - 0 after the first global route
+     - not run
+     - not measured
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -366,3 +426,10 @@ thread counts. Bank run 17 and top run 17 are commit bdd7f4c: the bank's
 second ECO and later stages ran again there with the same abstract, Liberty
 files and clock report as bank run 16, and top run 17 took top run 16's
 routed database through the new name stage, the swap ECO and the final stage.
+
+Bank run 18 and top run 18 are commit c953d80, the bank at 8 threads and the
+top at 4 through placement and 8 after it. The bank walk trials are commits
+9e6e37d and c9803fb at 4 threads, each built in a build folder of its own.
+The three top run 18 trials rebuilt the top from the floorplan with one
+change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
+north pins).

@@ -19,8 +19,8 @@ drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
 [doc/layout/orris_ic.png](doc/layout/orris_ic.png). Both are drawn by
 `scripts/layout_picture.py` from the final databases.
 
-Release 1.0 is this repository at the commit that carries this README. Its
-flow and databases are those of commit bdd7f4c, on which one `make signoff`
+Release 1.0 is tag v1.0 (commit 330865d). Its flow and databases are those of
+commit bdd7f4c, on which one `make signoff`
 from a fresh clone was run (bank run 17 and top run 17, recorded in
 [runs/closure.rst](runs/closure.rst) and `runs/signoff.csv`). The design is
 not signed off. The bank is: its whole sign-off run ends SIGNOFF PASS, and of
@@ -29,6 +29,17 @@ routed to GDS, and its whole sign-off run ends SIGNOFF OPEN (not signed off, eve
 60.8 ps at SS on 71 response-word endpoints, hold by 33.2 ps at FF, and the
 slew, clock slew, port skew, IR, routing and DRC limits are missed as listed
 under Open items.
+
+The flow at this commit has moved on from release 1.0's, and no database of
+it has been routed yet. Since release 1.0 the top flow has taken the trunk
+rule's M6 at the minimum width, a split of slow clock leaves after the tree,
+repeaters on the long band feeds, the bank grid's M7 at 2.7 um, repair for
+slew at global route and a slew limit at the bank pins, and the bank flow a
+scan walk that crosses clock branches with a lockup latch at each crossing and
+the same leaf split. Top run 18 (commit c953d80) and its trials took the top
+through global route only, and the bank with the walk and the split reached
+global route (records in [runs/closure.rst](runs/closure.rst)). The figures
+below are release 1.0's unless a line names a later run.
 
 ## Targets and results
 
@@ -185,12 +196,12 @@ Every miss of the sign-off command and of our own checks is listed with its
 figure in `signoff/pending`. Figures are from release 1.0's run (bank run 17,
 top run 17, commit bdd7f4c) unless a line names another. The main ones:
 
-- Top setup: -60.8 ps at SS on 71 endpoints, every one a response word from the bottom banks. The flow now reads the extracted wires as sign-off does (the SPEF had left the pins inside the kept row modules unannotated, STA-1648), and the swap ECO took every cell on these paths to SLVT (9,220 swaps, -150.7 to -60.8 ps). Each row step still takes 111 to 157 ps, most of it in the 130 um of wire between rows, which runs mostly on M3. Repeaters halfway along those wires were tried in the second ECO (369 of them) in a database that did not route clean; repeaters placed before routing, or the chain on upper layers, have not been tried.
+- Top setup: -60.8 ps at SS on 71 endpoints, every one a response word from the bottom banks. The flow now reads the extracted wires as sign-off does (the SPEF had left the pins inside the kept row modules unannotated, STA-1648), and the swap ECO took every cell on these paths to SLVT (9,220 swaps, -150.7 to -60.8 ps). Each row step still takes 111 to 157 ps, most of it in the 130 um of wire between rows, which runs mostly on M3. Repeaters halfway along those wires were tried in the second ECO (369 of them) in a database that did not route clean; repeaters placed before routing have not been tried, and giving the chain nets the clock layers in global route (top run 18) overflowed M5 by 5,110.
 - Top hold: -33.2 ps at FF on 182 endpoints (core requests into the request port copies), -17.1 ps at TT and -4.1 ps at SS (L2 fill inputs). The swap ECO made 13 cells slower for hold and left these. After the second ECO's 175 hold buffers the worst misses were the L2 fill inputs (-32.6 ps at FF once routed; how far the request copies came was not reported), whose registers in the bottom band are clocked about 75 ps after the head band register that the input budget counts from, so more delay there would cost setup.
 - The second ECO stage (`make top-fix`) now runs to its end at the top, with repeaters, a second driver for the slow clock leaf, the trunk rule's M6 at the minimum width and the north pin moved off a strap's end, but its route ended with 229 violations (92 shorts) and its slew repair made a BIST status path fail by 65.8 ps, so the final stage does not take it ([runs/closure.rst](runs/closure.rst)).
 - Top slew: 127 pins over 320 ps at SS on spine nets (worst 485 ps), clock slew 99.5 ps at TT on the 19 sinks of one register leaf, and port skew 48.8 ps at TT and 49.2 ps at FF against 47.15 ps.
-- Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13; no stronger grid over the banks has been tried. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
-- Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end; both are mended only in the second ECO's database.
+- Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13. The flow now draws the bank grid's M7 pairs every 2.7 um, where sign-off's IR script, solved again with the banks' load alone, read 1.27%; no top with that grid has been routed. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
+- Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end. The trunk rule keeps M6 at the minimum width since top run 18, which has not been routed. North request rows on tracks clear of the straps, together with the denser bank grid, overflowed global route (276), so the pins keep their order and the north pin is mended only in the second ECO's database of top run 17.
 - Flat timing across both levels: setup -298.6 ps at SS and hold -43.8 ps at FF (`make flat-timing`). Its worst setup path spends 783 ps between the top's request driver and the first cell inside bank 7, where the top's own sign-off passes the same wire, and which of the two is right has not been traced. Flat clock insertion is 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
 - Bank scan-only wire was 5.40% of signal wire in release 1.0, with the scan enable tree counted, against 5%. The walk of commit 9e6e37d crosses clock branches wherever that shortens it, with a lockup latch at each crossing (380 latches), and reads 4.94% on its routed trial bank, which passes every item of `make layout-bank`; the margin is thin, and the bank's utilization reads 55.0% against 55%. Its sign-off run passes slack (setup +0.3 ps at SS, hold +1.4 ps at FF) but fails `clocks` on clock slew, 61.4 ps at TT against 60 ps at the crossing latch `scan_lockup_15_5`, and `record`, since cell area, endpoints and wire moved past the recorded run's tolerance ([runs/closure.rst](runs/closure.rst)). The bank's tree stage now gives that latch's leaf a second driver (commit c9803fb); the rebuilt bank reads the latch at 26.4 ps at TT on global route, and has not yet been routed, checked or signed off.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
