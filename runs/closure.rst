@@ -855,10 +855,29 @@ together. The bank grid closes a sign-off class (``ir``), while the pin rows
 mend one router violation, so the north pins go back to their order and the
 grid stage checks the south pins only, as in top run 17 (commit 6c73e91). The
 flow of that commit is the third trial's, which ran at 3 threads where the
-flow runs at 4 and 8. The trial with the old grid pitch ran through the whole
-global-route stage: after the repairs it read setup -60.4 ps at SS (TNS
--3.27 ns), hold +6.4 ps, with 539 slew buffers at the 40% margin and 967 hold
-buffers, where top run 16 read -48.7 ps.
+flow runs at 4 and 8. Both passing trials ran through the whole global-route
+stage with no overflow left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the repairs at global route
+     - bank grid at 5.4 um
+     - north pins in order (flow of 6c73e91)
+   * - setup at SS
+     - -60.4 ps (TNS -3.27 ns)
+     - -50.3 ps (TNS -3.39 ns)
+   * - hold
+     - +6.4 ps
+     - +9.1 ps
+   * - slew buffers at the 40% margin
+     - 539
+     - 587
+   * - hold buffers
+     - 967
+     - 976
+
+Top run 16 read -48.7 ps there, with 957 hold buffers.
 
 Top run 18 was not taken further. Detailed routing, the ECO, the final stage
 and sign-off have not been run on any of its forms, so none of its changes has

@@ -388,11 +388,11 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - :doc:`closure`
    * - top 18, north request pins in their order again (trial, the flow of 6c73e91)
      - global route
-     - -23.4 at placement
-     - -0.279 at placement
+     - -50.3 (flow, global route)
+     - -3.39
      - not counted
-     - not run
-     - 0 after the first global route
+     - +9.1 ps (flow, global route)
+     - 0
      - not run
      - not measured
      - :doc:`closure`

@@ -206,7 +206,7 @@ top run 17, commit bdd7f4c) unless a line names another. The main ones:
 - Bank scan-only wire was 5.40% of signal wire in release 1.0, with the scan enable tree counted, against 5%. The walk of commit 9e6e37d crosses clock branches wherever that shortens it, with a lockup latch at each crossing (380 latches), and reads 4.94% on its routed trial bank, which passes every item of `make layout-bank`; the margin is thin, and the bank's utilization reads 55.0% against 55%. Its sign-off run passes slack (setup +0.3 ps at SS, hold +1.4 ps at FF) but fails `clocks` on clock slew, 61.4 ps at TT against 60 ps at the crossing latch `scan_lockup_15_5`, and `record`, since cell area, endpoints and wire moved past the recorded run's tolerance ([runs/closure.rst](runs/closure.rst)). The bank's tree stage now gives that latch's leaf a second driver (commit c9803fb); the rebuilt bank reads the latch at 26.4 ps at TT on global route, and has not yet been routed, checked or signed off.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
-- CI (`.ci/run` on a clean clone of 2ad4308 with an empty home) passed in 1,376 s, about 23 minutes, while release 1.0's own checks shared the machine; the bank's early checks now run beside the top's early stages (1,669 s for the last landed run before that change). It has not been timed on an idle machine.
+- CI (`.ci/run` on a clean clone of 0d5a462 with an empty home) passed in 1,738 s, about 29 minutes, while a bank detailed route at 10 threads and a top global route at 3 shared the machine (1,376 s for 2ad4308 beside release 1.0's own checks). It has not been timed on an idle machine.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
