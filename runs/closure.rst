@@ -298,8 +298,11 @@ ps routed).
      - 4.94%
      - not run
 
-Detailed routing, both ECOs, the final stage, ``make layout-bank`` and the
-sign-off run with ``--record`` have not been run on the split tree: detailed
+The split bank's detailed route was then run once by hand from its global
+route database at 10 threads (``detail_route.tcl``, 2,331 s): it ended with 0
+violations and 413,183 um of wire. Both ECOs, the final stage, ``make
+layout-bank`` and the sign-off run with ``--record`` have not been run on the
+split tree: detailed
 routing alone took 4,743 s at 4 threads on the trial bank. The record figures
 are not written, and the pending row on bank scan wire stays until the
 rebuilt bank passes the layout check. The larger TNS at global route is for
