@@ -257,7 +257,7 @@ The tree stage split that one leaf, and the second round found none:
    clock split: 1 leaves split
    clock split: 0 leaves split
 
-The rebuilt bank has been taken through global route only. Figures below
+The rebuilt bank was first judged at global route. Figures below
 come from sessions that read each stage's database with the flow's
 constraints, placement estimates at the tree stage and global-route
 estimates after it; on the trial bank, global route read the failing pins
@@ -298,15 +298,65 @@ ps routed).
      - 4.94%
      - not run
 
-The split bank's detailed route was then run once by hand from its global
-route database at 10 threads (``detail_route.tcl``, 2,331 s): it ended with 0
-violations and 413,183 um of wire. Both ECOs, the final stage, ``make
-layout-bank`` and the sign-off run with ``--record`` have not been run on the
-split tree: detailed
-routing alone took 4,743 s at 4 threads on the trial bank. The record figures
-are not written, and the pending row on bank scan wire stays until the
-rebuilt bank passes the layout check. The larger TNS at global route is for
-the ECOs to take up; whether they close it as on the trial bank is open.
+The split bank's detailed route was first run by hand from its global route
+database at 10 threads (``detail_route.tcl``, 2,331 s): 0 violations and
+413,183 um of wire. Both ECOs, the final stage and the views then ran on it
+by ``make bank-final`` at 6 threads with that database taken as made
+(``make -o build/orris_ic_bank/9_route.odb``), and ``make bank-final`` from
+the walk's global placement on, at the flow's 8 threads in the main build
+folder (commit 3139933, bank run 19), gave the same figures at every stage
+that both logged:
+
+.. code-block:: text
+
+   eco: before, setup -97.3 ps, tns -4728.8 ps, hold 1.7 ps
+   eco: round 5, 9 cells swapped, setup 2.6 ps, tns 0.0 ps, hold -0.3 ps
+   eco: 1131 cells swapped in all
+   eco: 1 cells swapped for hold, setup 2.6 ps, hold 1.8 ps
+   eco route: no access point on g_lane\[2\].u_queue.rsp_parity\[24\]$_DFF_P_/SE, 125 nets of the cells within 1 um routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 2.3
+   worst slack min 1.8
+
+``make layout-bank`` on the trial's final database:
+
+.. code-block:: text
+
+   FAIL utilization: 55.0% of the core, fillers left out (52% +- 3)
+   PASS lockup_latches: 380 latches, one at the end of every chain and at every change of clock branch (17 branches)
+   PASS scan_wire: 4.89% of 402855.42 um of signal wire (under 5%): 2632.32 um on 738 scan-only nets (routed), 8020.50 um on the 259 nets of scan_en and its buffers, and 9046.51 um estimated on 5783 branches of shared nets
+
+Every other item of the check passed (routing, aspect, SLVT share 1.4%,
+layers, chains, lengths, order). Utilization reads 55.0% against 52% +- 3:
+the 380 latches and the second leaf driver take the bank to the edge of the
+band, and the check's own rounding puts it over; the walk trial without the
+split read 55.0% and passed.
+
+The sign-off run on the trial's final database (``signoff run
+signoff/orris_ic_bank.toml``, without ``--record``, 1,351 s) passed clocks
+(the split leaf's latch is under the 60 ps limit), drc, lvs, ir, gatesim and
+every other class but two:
+
+.. code-block:: text
+
+   FAIL  slack        70 of 72 items passed, 279 s
+           fail setup/func/SS: -0.001632 ns (at least 0), fill_parity[29] to u_fill.g_row[0].stored_parity[29]$_DFF_P_/D; 2 of 13806 endpoints miss, by 0.002695 ns in all
+           fail setup/bist/SS: -0.001632 ns (at least 0), fill_parity[29] to u_fill.g_row[0].stored_parity[29]$_DFF_P_/D; 2 of 13799 endpoints miss, by 0.002695 ns in all
+   FAIL  record       18 of 21 items passed, 0 s
+           fail cell_area_um2: 5259.8, recorded as 5138.5 (within 103)
+           fail timed_endpoints: 66178, recorded as 64826 (within 1.3e+03)
+           fail wire_length_um: 4.1317e+05, recorded as 4.0064e+05 (within 8.01e+03)
+   SIGNOFF FAIL orris_ic_bank (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record class compares with bank run 16's recorded figures: the latches
+add endpoints and area, and the walk's crossings add wire, so a run of the
+new flow is to be recorded with ``--record`` once it passes the rest. The
+setup miss is one input, ``fill_parity[29]``, 1.6 ps short at SS, where the
+ECO's own timing read +2.3 ps: the ECO stops at zero slack on its own
+estimate, and sign-off reads this input 4 ps worse. The ECO's setup target
+has no margin for that difference; giving it one (a few ps) is the next
+change, and has not been tried. The pending row on bank scan wire stays until
+a bank of the flow passes the layout check and sign-off together.
 
 Bank run 16
 ===========

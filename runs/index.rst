@@ -357,13 +357,23 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 5,249 (sign-off)
      - :doc:`closure`
    * - bank walk trial with the leaf split
-     - global route
-     - -74.6 (flow, global route)
-     - -2.46
-     - not counted
-     - +7.4 ps at FF (flow)
+     - final; sign-off run (not recorded), SIGNOFF FAIL on slack and record
+     - -1.6 (sign-off, func SS)
+     - -0.003
+     - 2
+     - +1.8 ps at FF (flow)
      - 0
-     - not run
+     - 0 (sign-off)
+     - 5,260 (sign-off)
+     - :doc:`closure`
+   * - bank 19: walk and leaf split, ``make bank-final`` at 8 threads
+     - final
+     - +2.3 (flow, final)
+     - 0
+     - 0
+     - +1.8 ps at FF (flow)
+     - 0
+     - 0 (router)
      - not measured
      - :doc:`closure`
    * - top 18: every change of c953d80 from an empty build folder
@@ -429,7 +439,10 @@ routed database through the new name stage, the swap ECO and the final stage.
 
 Bank run 18 and top run 18 are commit c953d80, the bank at 8 threads and the
 top at 4 through placement and 8 after it. The bank walk trials are commits
-9e6e37d and c9803fb at 4 threads, each built in a build folder of its own.
+9e6e37d and c9803fb at 4 threads, each built in a build folder of its own;
+the second trial's detailed route ran at 10 threads by hand and its ECOs and
+later stages at 6 threads. Bank run 19 is commit 3139933 at 8 threads,
+rebuilt from global placement on in the main build folder.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).

@@ -37,8 +37,11 @@ repeaters on the long band feeds, the bank grid's M7 at 2.7 um, repair for
 slew at global route and a slew limit at the bank pins, and the bank flow a
 scan walk that crosses clock branches with a lockup latch at each crossing and
 the same leaf split. Top run 18 (commit c953d80) and its trials took the top
-through global route only, and the bank with the walk and the split reached
-global route (records in [runs/closure.rst](runs/closure.rst)). The figures
+through global route only. The bank with the walk and the split (bank run 19,
+commit 3139933) was built to its final stage; its trial's sign-off run fails
+only slack (setup -1.6 ps at SS on input fill_parity[29]) and record, and its
+layout check only utilization (55.0% against 52% +- 3), with scan wire at 4.89%
+(records in [runs/closure.rst](runs/closure.rst)). The figures
 below are release 1.0's unless a line names a later run.
 
 ## Targets and results
@@ -203,7 +206,7 @@ top run 17, commit bdd7f4c) unless a line names another. The main ones:
 - Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13. The flow now draws the bank grid's M7 pairs every 2.7 um, where sign-off's IR script, solved again with the banks' load alone, read 1.27%; no top with that grid has been routed. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
 - Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end. The trunk rule keeps M6 at the minimum width since top run 18, which has not been routed. North request rows on tracks clear of the straps, together with the denser bank grid, overflowed global route (276), so the pins keep their order and the north pin is mended only in the second ECO's database of top run 17.
 - Flat timing across both levels: setup -298.6 ps at SS and hold -43.8 ps at FF (`make flat-timing`). Its worst setup path spends 783 ps between the top's request driver and the first cell inside bank 7, where the top's own sign-off passes the same wire, and which of the two is right has not been traced. Flat clock insertion is 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
-- Bank scan-only wire was 5.40% of signal wire in release 1.0, with the scan enable tree counted, against 5%. The walk of commit 9e6e37d crosses clock branches wherever that shortens it, with a lockup latch at each crossing (380 latches), and reads 4.94% on its routed trial bank, which passes every item of `make layout-bank`; the margin is thin, and the bank's utilization reads 55.0% against 55%. Its sign-off run passes slack (setup +0.3 ps at SS, hold +1.4 ps at FF) but fails `clocks` on clock slew, 61.4 ps at TT against 60 ps at the crossing latch `scan_lockup_15_5`, and `record`, since cell area, endpoints and wire moved past the recorded run's tolerance ([runs/closure.rst](runs/closure.rst)). The bank's tree stage now gives that latch's leaf a second driver (commit c9803fb); the rebuilt bank reads the latch at 26.4 ps at TT on global route, and has not yet been routed, checked or signed off.
+- Bank scan-only wire was 5.40% of signal wire in release 1.0, with the scan enable tree counted, against 5%. The walk of commit 9e6e37d crosses clock branches wherever that shortens it, with a lockup latch at each crossing (380 latches), and reads 4.94% on its routed trial bank, which passes every item of `make layout-bank`; the margin is thin, and the bank's utilization reads 55.0% against 55%. Its sign-off run passes slack (setup +0.3 ps at SS, hold +1.4 ps at FF) but fails `clocks` on clock slew, 61.4 ps at TT against 60 ps at the crossing latch `scan_lockup_15_5`, and `record`, since cell area, endpoints and wire moved past the recorded run's tolerance ([runs/closure.rst](runs/closure.rst)). The bank's tree stage now gives that latch's leaf a second driver (commit c9803fb). The routed trial bank with it passes sign-off `clocks` and reads 4.89% scan wire, but its sign-off run misses setup by 1.6 ps at SS on 2 endpoints of input fill_parity[29] (the ECO's own estimate read +2.3 ps), fails `record` on area, endpoints and wire, and `make layout-bank` fails utilization at 55.0% (sign-off run not recorded; bank run 19 at 8 threads gave the same flow figures and has not been through sign-off).
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone of 0d5a462 with an empty home) passed in 1,738 s, about 29 minutes, while a bank detailed route at 10 threads and a top global route at 3 shared the machine (1,376 s for 2ad4308 beside release 1.0's own checks). It has not been timed on an idle machine.
