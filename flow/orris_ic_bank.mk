@@ -14,8 +14,9 @@ BANK_ECO_VT := LVT RVT SLVT
 BANK_RTL := rtl/orris_ic_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
             $(sort $(wildcard rtl/bank/*.sv)) rtl/orris_ic_bank.sv
 BANK_SDC := $(wildcard constraints/orris_ic_bank/*.sdc)
-BANK_SETTINGS := $(filter-out %/finish.tcl,$(wildcard flow/orris_ic_bank/*.tcl))
+BANK_SETTINGS := $(filter-out %/finish.tcl %/eco_edits.tcl,$(wildcard flow/orris_ic_bank/*.tcl))
 BANK_FINISH := flow/orris_ic_bank/finish.tcl
+BANK_ECO_EDITS := flow/orris_ic_bank/eco_edits.tcl
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4
 # is barred because it has no scan twin; synthesis then maps to DFFHQN flops.
@@ -66,7 +67,7 @@ $(eval $(call bank_stamp,7_cts,$(BANK_LATE) flow/common/cts.tcl flow/common/cts_
 $(eval $(call bank_stamp,8_grt,$(BANK_LATE) flow/common/global_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_route,$(BANK_LATE) flow/common/detail_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_eco,$(BANK_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
-$(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl $(BANK_ECO_EDITS),$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final,$(BANK_LATE) flow/common/final.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final_gds,flow/common/gds.mk,$(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,views_place,$(BANK_COMMON) flow/common/views.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
@@ -135,10 +136,13 @@ $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.hash $(BANK_BUILD)/9_route.odb
 	$(call bank_run,9_eco_extract,flow/common/extract.tcl,FLOW_PREVIOUS=9_route FLOW_STAGE=9_eco FLOW_VT="$(BANK_ECO_VT)")
 	$(call bank_run,9_eco,flow/common/eco.tcl,FLOW_PREVIOUS=9_route FLOW_STAGE=9_eco FLOW_VT="$(BANK_ECO_VT)")
 
-# The second ECO repairs what the swaps cannot, slew on cells of the fastest
-# flavour and hold, with buffers whose nets alone are routed again.
+# The second ECO sizes cells up on paths under the setup margin that the swaps
+# left and down where slack is wide, to the utilization target
+# (eco_edits.tcl), then repairs what the swaps cannot, slew on cells of the
+# fastest flavour and hold, with buffers whose nets alone are routed again.
 $(BANK_BUILD)/9_fix.odb: $(BANK_BUILD)/9_fix.hash $(BANK_BUILD)/9_eco.odb
-	$(call bank_run,9_fix,flow/common/eco_route.tcl,FLOW_PREVIOUS=9_eco FLOW_STAGE=9_fix FLOW_VT="$(BANK_ECO_VT)" FLOW_SPEF=$(BANK_BUILD)/9_eco_before.spef)
+	$(call bank_run,9_fix,flow/common/eco_route.tcl,FLOW_PREVIOUS=9_eco FLOW_STAGE=9_fix FLOW_VT="$(BANK_ECO_VT)" FLOW_SPEF=$(BANK_BUILD)/9_eco_before.spef \
+	  FLOW_ECO_EDITS=$(BANK_ECO_EDITS))
 
 $(BANK_BUILD)/10_final.gds: $(BANK_BUILD)/10_final_gds.hash $(BANK_BUILD)/10_final.odb
 	$(call gds_stream,$(BANK_BUILD),orris_ic_bank,10_final,$(BANK_ECO_VT),,)
