@@ -22,6 +22,8 @@
 # above), so endpoints are sized up to twice that.
 set eco_setup_margin 8.0
 set eco_setup_rounds 6
+# the sign-off modes that time at speed (shift runs at 10 ns)
+set eco_setup_modes {func bist capture}
 
 set db [ord::get_db]
 
@@ -108,54 +110,72 @@ proc eco_violations_worse {before after} {
 }
 
 # 1. setup margin
+# Each sign-off mode that times at speed is read in turn: the port budgets
+# count from the mean clock arrival of the mode's registers, which the flow's
+# own constraints (scan_en and test_mode free) put 12 ps earlier than the
+# functional mode does (bank run 20: fill_parity[29] read +11.5 ps with the
+# flow's constraints and -0.6 ps with func.sdc, on the same parasitics).
+proc eco_read_sdc {file} {
+  foreach name {scan_en test_mode} {
+    catch {unset_case_analysis [get_ports $name]}
+  }
+  catch {unset_case_analysis [get_pins -of_objects [get_cells {u_bist.busy$*}] -filter "direction == output"]}
+  read_sdc $file
+  set_propagated_clock [all_clocks]
+}
 set upsized 0
 set violations [eco_violations]
-for {set round 0} {$round < $eco_setup_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $ends]} break
-  # names first: a netlist edit leaves the path objects behind
-  set work {}
-  foreach path_end $ends {
-    set endpoint [get_property $path_end endpoint]
-    set names {}
-    foreach point [get_property $path_end points] {
-      set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$inst ne "" && [get_full_name $inst] ni $names} {
-        lappend names [get_full_name $inst]
+foreach mode $eco_setup_modes {
+  eco_read_sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
+  puts [format "eco edits: %s mode, setup %.1f ps, tns %.1f ps" $mode [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    # names first: a netlist edit leaves the path objects behind
+    set work {}
+    foreach path_end $ends {
+      set endpoint [get_property $path_end endpoint]
+      set names {}
+      foreach point [get_property $path_end points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst ne "" && [get_full_name $inst] ni $names} {
+          lappend names [get_full_name $inst]
+        }
+      }
+      lappend work [list [get_full_name $endpoint] [expr {[get_ports -quiet [get_full_name $endpoint]] ne ""}] $names]
+    }
+    set changed 0
+    foreach item $work {
+      lassign $item endpoint is_port names
+      foreach name $names {
+        set odb_inst [eco_odb_inst $block $name]
+        if {$odb_inst eq "NULL" || ![eco_sizable $odb_inst]} continue
+        set master [[$odb_inst getMaster] getName]
+        set bigger [eco_step $master 1]
+        if {$bigger eq ""} continue
+        set end_before [eco_endpoint_slack $endpoint $is_port]
+        if {$end_before >= $eco_setup_margin} break
+        set setup_before [sta::worst_slack -max]
+        set hold_before [sta::worst_slack -min]
+        replace_cell $name $bigger
+        set end_after [eco_endpoint_slack $endpoint $is_port]
+        set others_lost [expr {[sta::worst_slack -max] < min($setup_before, $end_after) - 0.05}]
+        if {$end_after <= $end_before + 0.1 || $others_lost ||
+            [sta::worst_slack -min] < min($hold_before, 0.0) ||
+            [eco_violations_worse $violations [eco_violations]]} {
+          replace_cell $name $master
+          continue
+        }
+        incr changed
+        incr upsized
       }
     }
-    lappend work [list [get_full_name $endpoint] [expr {[get_ports -quiet [get_full_name $endpoint]] ne ""}] $names]
+    puts [format "eco edits: %s round %d, %d cells up a size, setup %.1f ps, tns %.1f ps, hold %.1f ps" \
+      $mode $round $changed [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    if {!$changed} break
   }
-  set changed 0
-  foreach item $work {
-    lassign $item endpoint is_port names
-    foreach name $names {
-      set odb_inst [eco_odb_inst $block $name]
-      if {$odb_inst eq "NULL" || ![eco_sizable $odb_inst]} continue
-      set master [[$odb_inst getMaster] getName]
-      set bigger [eco_step $master 1]
-      if {$bigger eq ""} continue
-      set end_before [eco_endpoint_slack $endpoint $is_port]
-      if {$end_before >= $eco_setup_margin} break
-      set setup_before [sta::worst_slack -max]
-      set hold_before [sta::worst_slack -min]
-      replace_cell $name $bigger
-      set end_after [eco_endpoint_slack $endpoint $is_port]
-      set others_lost [expr {[sta::worst_slack -max] < min($setup_before, $end_after) - 0.05}]
-      if {$end_after <= $end_before + 0.1 || $others_lost ||
-          [sta::worst_slack -min] < min($hold_before, 0.0) ||
-          [eco_violations_worse $violations [eco_violations]]} {
-        replace_cell $name $master
-        continue
-      }
-      incr changed
-      incr upsized
-    }
-  }
-  puts [format "eco edits: setup round %d, %d cells up a size, setup %.1f ps, tns %.1f ps, hold %.1f ps" \
-    $round $changed [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-  if {!$changed} break
 }
+eco_read_sdc $::env(FLOW_SDC)
 puts "eco edits: $upsized cells up a size for the setup margin of $eco_setup_margin ps"
 
 # 2. area: the scan enable tree
