@@ -376,6 +376,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (router)
      - not measured
      - :doc:`closure`
+   * - bank 20: bank 19's flow with sizing edits in the second ECO (commit d88fedc), ``make bank-final`` at 8 threads
+     - final; sign-off run recorded, SIGNOFF PASS
+     - +4.7 (sign-off, func SS)
+     - 0
+     - 0
+     - +1.8 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,198 (sign-off)
+     - :doc:`closure`
    * - top 18: every change of c953d80 from an empty build folder
      - global route, failed (GRT-0116)
      - -18.3 at placement
@@ -442,7 +452,12 @@ top at 4 through placement and 8 after it. The bank walk trials are commits
 9e6e37d and c9803fb at 4 threads, each built in a build folder of its own;
 the second trial's detailed route ran at 10 threads by hand and its ECOs and
 later stages at 6 threads. Bank run 19 is commit 3139933 at 8 threads,
-rebuilt from global placement on in the main build folder.
+rebuilt from global placement on in the main build folder. Bank run 20 is
+``make bank-route`` of commit 1793f7e from an empty build folder on a new
+machine (stages to detailed routing as in commit 3139933), then ``make
+bank-final`` of commits 1793f7e and d88fedc, all at 8 threads; its first
+second-ECO pass (commit 1793f7e) missed sign-off setup by 0.9 ps, and the
+row gives the second.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).

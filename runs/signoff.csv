@@ -26,15 +26,15 @@ orris_ic_bank,bench_hit_latency_idle_cycles,12
 orris_ic_bank,bench_hit_latency_loaded_cycles,1
 orris_ic_bank,bench_window_end_ns,3146.8
 orris_ic_bank,bench_window_start_ns,1215.5
-orris_ic_bank,cell_area_um2,5138.5
+orris_ic_bank,cell_area_um2,5198.41
 orris_ic_bank,core_area_um2,21947
 orris_ic_bank,die_area_um2,22604.8
 orris_ic_bank,excepted_endpoints,0
 orris_ic_bank,exceptions,8
-orris_ic_bank,hold_slack_ns,0.003408
+orris_ic_bank,hold_slack_ns,0.001791
 orris_ic_bank,period_ns,0.943
-orris_ic_bank,power_mw,44.8673
-orris_ic_bank,setup_slack_ns,0.00504
+orris_ic_bank,power_mw,45.1649
+orris_ic_bank,setup_slack_ns,0.004673
 orris_ic_bank,synth_cells,30932
-orris_ic_bank,timed_endpoints,64826
-orris_ic_bank,wire_length_um,400635
+orris_ic_bank,timed_endpoints,66178
+orris_ic_bank,wire_length_um,413227

@@ -30,19 +30,22 @@ routed to GDS, and its whole sign-off run ends SIGNOFF OPEN (not signed off, eve
 slew, clock slew, port skew, IR, routing and DRC limits are missed as listed
 under Open items.
 
-The flow at this commit has moved on from release 1.0's, and no database of
-it has been routed yet. Since release 1.0 the top flow has taken the trunk
-rule's M6 at the minimum width, a split of slow clock leaves after the tree,
-repeaters on the long band feeds, the bank grid's M7 at 2.7 um, repair for
-slew at global route and a slew limit at the bank pins, and the bank flow a
-scan walk that crosses clock branches with a lockup latch at each crossing and
-the same leaf split. Top run 18 (commit c953d80) and its trials took the top
-through global route only. The bank with the walk and the split (bank run 19,
-commit 3139933) was built to its final stage; its trial's sign-off run fails
-only slack (setup -1.6 ps at SS on input fill_parity[29]) and record, and its
-layout check only utilization (55.0% against 52% +- 3), with scan wire at 4.89%
-(records in [runs/closure.rst](runs/closure.rst)). The figures
-below are release 1.0's unless a line names a later run.
+The flow at this commit has moved on from release 1.0's. Since release 1.0
+the top flow has taken the trunk rule's M6 at the minimum width, a split of
+slow clock leaves after the tree, repeaters on the long band feeds, the bank
+grid's M7 at 2.7 um, repair for slew at global route and a slew limit at the
+bank pins, and the bank flow a scan walk that crosses clock branches with a
+lockup latch at each crossing, the same leaf split, and sizing edits in its
+second ECO (a setup margin judged in each at-speed mode, and the scan enable
+tree's buffers sized down). Bank run 20 (commit d88fedc, `make bank-final`
+from an empty build folder) is signed off: its whole sign-off run ends
+SIGNOFF PASS (setup +4.7 ps at SS, hold +1.8 ps at FF), and its own checks
+(`make layout-bank`, `make ir-bank`, `make gate-shift-bank`, `make
+gate-xcheck-bank`) pass, scan wire at 4.90% and utilization at 54.7%. No top
+has been routed on the flow of this commit or on bank run 20's views: top run
+18 (commit c953d80) and its trials reached global route only (records in
+[runs/closure.rst](runs/closure.rst)). The figures below are release 1.0's
+unless a line names a later run.
 
 ## Targets and results
 
@@ -53,6 +56,9 @@ run 16 (commit b16cc8e, built from an empty build folder) with its second ECO
 and later stages run again. Top run 17 is top run 16's routed database
 (commit b8f2342) with the name fix and the swap ECO of bdd7f4c. The bank flow
 ran at 8 threads, the top at 4 through placement and 8 after it.
+Rows that name bank run 20 come from commit d88fedc: `make bank-final` at 8
+threads from an empty build folder, `signoff run signoff/orris_ic_bank.toml
+--record` and the bank's own check targets on its final database.
 "Sign-off" figures come from `signoff run --record` at each level
 (`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
 final databases, and "placed" figures from `make top-place`. Timing is at SS
@@ -67,28 +73,28 @@ typical-only arcs, so SRAM paths are estimates.
 | TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 17, bank run 17) |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (894 and 351 at the bank, 1,198 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (bank run 17, top run 17) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
-| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.5% of the core | sign-off `size`, own check `make layout-bank` (bank run 17) |
+| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.7% of the core | sign-off `size`, own check `make layout-bank` (bank run 20) |
 | top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 17) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
-| bank setup at SS, routed | 0.943 ns in every mode | WNS +5.0 ps (capture), +5.6 ps (func and bist), shift +1,826.9 ps; output setup passes | sign-off `slack` (bank run 17) |
-| bank hold | every mode at FF and SS | +3.4 ps worst (FF) | sign-off `slack` (bank run 17) |
-| bank slew and clock slew | Liberty and SDC limits | pass; clock pins 58.3 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 17) |
-| bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 17) |
-| bank clock | inside the top's 595 ps and 100 ps | 243.3 ps mean arrival at the port registers at SS, register late arrivals 235.5 to 287.7 ps, 31.0 ps port skew (limit 47.15 ps) | sign-off `clocks`, final stage (bank run 17) |
+| bank setup at SS, routed | 0.943 ns in every mode | WNS +4.7 ps (func, capture and bist), shift +377.0 ps; output setup +14.9 ps | sign-off `slack` (bank run 20) |
+| bank hold | every mode at FF and SS | +1.8 ps worst (FF) | sign-off `slack` (bank run 20) |
+| bank slew and clock slew | Liberty and SDC limits | pass; clock pins 51.1 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 20) |
+| bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 20) |
+| bank clock | inside the top's 595 ps and 100 ps | 244.5 ps mean arrival at the port registers at SS, 34.8 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 20) |
 | top setup and hold, routed | 0.943 ns in every mode | setup -60.8 ps at SS in func, capture, bist and jtag (71 of 11,382 endpoints, all response words from the bottom banks), passing in shift; hold -33.2 ps at FF in every mode (182 endpoints), -17.1 ps at TT, -4.1 ps at SS | sign-off `slack` (top run 17) |
 | top DRC, LVS, routing | clean | DRC: 24 markers, all on the clock trunk's double-width M6 wire (M6.W.3, M6.AUX.3), in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); 7 router violations (6 on the trunk's M6 at two branch points, 1 at a north pin) | sign-off `drc`, `lvs`, `routing` (top run 17) |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 616.7 ps insertion at SS at the top registers (570.1 ps at the bank registers) against 595 ps; skew 109.4 ps at SS; FF passes (427.3 ps, 88.3 ps) | own check `make clock-report` (top run 17, bank run 17) |
 | setup and hold, flat across both levels | 0.943 ns in every mode | setup -298.6 ps at SS in func, capture, bist and jtag (2,121 endpoints, on a path whose stage into bank 7 is not understood), passing in shift; hold -43.8 ps at FF in func (191 endpoints) and -38.2 ps in shift | own check `make flat-timing` (top run 17, bank run 17) |
-| SLVT share | at most 35% per level | bank 0.5%, top 24.2% of the cells | own check `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
-| bank IR drop | 1% at 1.25x the heavier load | 0.618% (VDD) and 0.613% (VSS), BIST case 18.4 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 17) |
-| bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 17) |
-| bank power on the workload | recorded | 44.9 mW at TT, 36.1 mW of it in the SRAMs (their Liberty) | sign-off `power` (bank run 17) |
+| SLVT share | at most 35% per level | bank 1.4%, top 24.2% of the cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 17) |
+| bank IR drop | 1% at 1.25x the heavier load | 0.528% (VDD) and 0.563% (VSS), BIST case 18.7 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 20) |
+| bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 20) |
+| bank power on the workload | recorded | 45.2 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 20) |
 | top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.992% (VDD) and 0.733% (VSS) at 1.25x the BIST load (173.5 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.610% and 1.346%; sign-off reads 1.75% on VDD at workload (386.0 mW) against 1.6%, worst at `u_bank3` | own check `make ir-top`, sign-off `ir` (top run 17) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank: 16 chains of 375 to 376 flops, 42 lockup latches; top: 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 41 top latches | own checks `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
-| scan-only wire | under 5% of signal wire | bank 5.40% with the scan enable tree counted; top 1.17% with its scan enable tree | own checks `make layout-bank` (bank run 17), `make layout-top` (top run 17) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank`, `make gate-shift-top` (bank run 17, top run 17) |
-| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank`, `make gate-xcheck-top` (bank run 17, top run 17) |
-| modes closed | func, shift, capture, bist, jtag | bank: every mode at SS, TT and FF; top: setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF, TT and SS in every mode | sign-off (bank run 17, top run 17) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 17): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 41 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 17) |
+| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.17% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 17) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 17, on bank run 17) |
+| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 17, on bank run 17) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 17): setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF, TT and SS in every mode | sign-off (bank run 20, top run 17) |
 
 ## Documents and RTL
 
@@ -206,7 +212,7 @@ top run 17, commit bdd7f4c) unless a line names another. The main ones:
 - Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13. The flow now draws the bank grid's M7 pairs every 2.7 um, where sign-off's IR script, solved again with the banks' load alone, read 1.27%; no top with that grid has been routed. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
 - Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end. The trunk rule keeps M6 at the minimum width since top run 18, which has not been routed. North request rows on tracks clear of the straps, together with the denser bank grid, overflowed global route (276), so the pins keep their order and the north pin is mended only in the second ECO's database of top run 17.
 - Flat timing across both levels: setup -298.6 ps at SS and hold -43.8 ps at FF (`make flat-timing`). Its worst setup path spends 783 ps between the top's request driver and the first cell inside bank 7, where the top's own sign-off passes the same wire, and which of the two is right has not been traced. Flat clock insertion is 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
-- Bank scan-only wire was 5.40% of signal wire in release 1.0, with the scan enable tree counted, against 5%. The walk of commit 9e6e37d crosses clock branches wherever that shortens it, with a lockup latch at each crossing (380 latches), and reads 4.94% on its routed trial bank, which passes every item of `make layout-bank`; the margin is thin, and the bank's utilization reads 55.0% against 55%. Its sign-off run passes slack (setup +0.3 ps at SS, hold +1.4 ps at FF) but fails `clocks` on clock slew, 61.4 ps at TT against 60 ps at the crossing latch `scan_lockup_15_5`, and `record`, since cell area, endpoints and wire moved past the recorded run's tolerance ([runs/closure.rst](runs/closure.rst)). The bank's tree stage now gives that latch's leaf a second driver (commit c9803fb). The routed trial bank with it passes sign-off `clocks` and reads 4.89% scan wire, but its sign-off run misses setup by 1.6 ps at SS on 2 endpoints of input fill_parity[29] (the ECO's own estimate read +2.3 ps), fails `record` on area, endpoints and wire, and `make layout-bank` fails utilization at 55.0% (sign-off run not recorded; bank run 19 at 8 threads gave the same flow figures and has not been through sign-off).
+- Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. The bank's views changed with it, and the top has not been built on them.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone of 0d5a462 with an empty home) passed in 1,738 s, about 29 minutes, while a bank detailed route at 10 threads and a top global route at 3 shared the machine (1,376 s for 2ad4308 beside release 1.0's own checks). It has not been timed on an idle machine.
