@@ -416,6 +416,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - not run
      - not measured
      - :doc:`closure`
+   * - top 20: flow of b186858 on bank run 20's views
+     - global route
+     - -58.8 (flow, global route)
+     - -4.20
+     - not counted
+     - +8.6 ps (flow, global route)
+     - 0
+     - not run
+     - not measured
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

@@ -43,7 +43,9 @@ SIGNOFF PASS (setup +4.7 ps at SS, hold +1.8 ps at FF), and its own checks
 (`make layout-bank`, `make ir-bank`, `make gate-shift-bank`, `make
 gate-xcheck-bank`) pass, scan wire at 4.90% and utilization at 54.7%. No top
 has been routed on the flow of this commit or on bank run 20's views: top run
-18 (commit c953d80) and its trials reached global route only (records in
+18 (commit c953d80) and its trials, and top run 20 on bank run 20's views,
+reached global route only (top run 20: no overflow, setup -58.8 ps at SS and
+hold +8.6 ps on the flow's estimates; records in
 [runs/closure.rst](runs/closure.rst)). The figures below are release 1.0's
 unless a line names a later run.
 
@@ -212,7 +214,7 @@ top run 17, commit bdd7f4c) unless a line names another. The main ones:
 - Top IR: 1.75% on VDD at workload against 1.6%, worst at `u_bank3`, on the grid of top run 13. The flow now draws the bank grid's M7 pairs every 2.7 um, where sign-off's IR script, solved again with the banks' load alone, read 1.27%; no top with that grid has been routed. Sign-off takes each bank's load from the bank's own run, SRAM Liberty power included.
 - Top routing and DRC: 7 router violations (6 Rect Only on the trunk's M6 at two branch points, 1 M7 spacing between `core_req_addr[306]` and a VDD strap's end) and 24 DRC markers, all on the trunk's double-width M6 (4 of M6.AUX.3, 20 of M6.W.3), in the 495 of 2,475 windows that the deck ran on. The trunk's non-default rule doubles the M6 width, which the deck forbids on short M6 pieces, and one north pin stands over a strap's end. The trunk rule keeps M6 at the minimum width since top run 18, which has not been routed. North request rows on tracks clear of the straps, together with the denser bank grid, overflowed global route (276), so the pins keep their order and the north pin is mended only in the second ECO's database of top run 17.
 - Flat timing across both levels: setup -298.6 ps at SS and hold -43.8 ps at FF (`make flat-timing`). Its worst setup path spends 783 ps between the top's request driver and the first cell inside bank 7, where the top's own sign-off passes the same wire, and which of the two is right has not been traced. Flat clock insertion is 616.7 ps and skew 109.4 ps at SS against 595 ps and 100 ps (`make clock-report`), since the top registers' tree reaches them later than the bank registers; FF passes.
-- Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. The bank's views changed with it, and the top has not been built on them.
+- Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. The bank's views changed with it, and the top has been taken only to global route on them (top run 20).
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone of 0d5a462 with an empty home) passed in 1,738 s, about 29 minutes, while a bank detailed route at 10 threads and a top global route at 3 shared the machine (1,376 s for 2ad4308 beside release 1.0's own checks). It has not been timed on an idle machine.
