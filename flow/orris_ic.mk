@@ -17,7 +17,7 @@ TOP_VT := RVT LVT
 # that flavour too.
 TOP_ECO_VT := RVT LVT SLVT
 # the second ECO's edits of the routed database
-TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_repeaters.tcl flow/common/eco_clock_split.tcl
+TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_skew.tcl flow/orris_ic/eco_repeaters.tcl flow/common/eco_clock_split.tcl flow/common/eco_upsize.tcl
 # Synthesis, floorplan and scan read the placed bank's views, so that CI can run
 # them early. Placement and every later stage read the routed bank's views,
 # because the placed views give the bank's outputs a negative clock-to-output
@@ -79,7 +79,7 @@ $(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/ct
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl flow/orris_ic/spine_cells.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/flat_names.tcl flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
-$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_LATE_THREADS) $(TOP_DONT_USE)))
 $(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,9_final_gds,flow/common/gds.mk build/orris_ic_bank/10_final.gds,$(TOP_ECO_VT)))
 $(eval $(call top_stamp,views,$(TOP_LATE) flow/common/mode_sdc.tcl,$(TOP_ECO_VT)))
@@ -137,18 +137,22 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.hash $(TOP_BUILD)/8_route.odb
 	$(call top_run,8_eco_extract,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_names FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/extract.tcl)
 	$(call top_run,8_eco,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_names FLOW_STAGE=8_eco FLOW_VT="$(TOP_ECO_VT)",flow/common/eco.tcl)
 
-# The second ECO puts repeaters halfway along the long wires of setup paths,
-# splits a slow clock leaf, takes the trunk's M6 back to the minimum width and
-# moves a pin off a strap's end (eco_edits.tcl), repairs slew and hold with
-# buffers on the extracted wires, and routes the changed nets again. Where the
-# router finds a pin without an access point (DRT-1231, top run 15), the stage
-# takes up the wires around it and routes again. In top run 17 its route ended
-# with 229 violations (92 shorts) after 12 iterations, and its slew repair made
-# a BIST status path fail by 65.8 ps, so the final stage takes the swap ECO's
-# database; make top-fix runs the second stage alone.
+# The second ECO (eco_edits.tcl) moves a pin off a strap's end where the
+# router left a spacing violation, sizes cells up on paths under a 5 ps setup
+# margin in each at-speed mode, gives the registers of a leaf that miss setup
+# a later clock of their own, puts repeaters halfway along the long wires of
+# paths that still fail, and splits a slow clock leaf; it then repairs slew and
+# hold with buffers on the extracted wires and routes the changed nets again.
+# Where the router finds a pin without an access point (DRT-1231, top run 15),
+# the stage takes up the wires around it and routes again. Its route has not
+# yet ended clean: 229 violations in top run 17 (369 repeaters), and 436 in
+# top run 21 (26 cells added, 59 nets and the 189 nets around two pins without
+# access routed again), most of them shorts on M2 to M4 in the spine beside
+# the north edge and at y 190 um. The final stage therefore takes the swap
+# ECO's database; make top-fix runs the second stage alone.
 $(TOP_BUILD)/8_fix.odb: $(TOP_BUILD)/8_fix.hash $(TOP_BUILD)/8_eco.odb
 	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef \
-	  FLOW_ECO_EDITS=flow/orris_ic/eco_edits.tcl FLOW_ROUTE_REPORT=8_route_drc.rpt,flow/common/eco_route.tcl)
+	  FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_ECO_EDITS=flow/orris_ic/eco_edits.tcl FLOW_ROUTE_REPORT=8_route_drc.rpt,flow/common/eco_route.tcl)
 
 $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final_gds.hash $(TOP_BUILD)/9_final.odb build/orris_ic_bank/10_final.gds
 	$(call gds_stream,$(TOP_BUILD),orris_ic,9_final,$(TOP_ECO_VT),$(TOP_BANK_LEF),$(abspath build/orris_ic_bank/10_final.gds))

@@ -1,36 +1,8 @@
 # Orris-IC top: edits of the routed database ahead of the second ECO's repairs
 #
-# The clock trunk's rule (cts.tcl) gave M6 twice the minimum width. The deck
-# forbids an M6 wire shorter than 641 nm whose width is an even multiple of the
-# minimum (M6.W.3), and a bend in M6 (M6.AUX.3). Top run 16's sign-off found 20
-# and 4 markers, all on the trunk: its short M6 pieces at the buffers and
-# branch points, and the two points where a wide trunk wire met a branch of the
-# default width, where the router also left 6 Rect Only violations. The
-# trunk's M6 pieces are short, so the rule's M6 width returns to the minimum,
-# with the doubled spacing kept, and the trunk nets are routed again.
-
-set tech [[ord::get_db] getTech]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  error "eco edits: no clock_trunk rule in the database"
-}
-set m6 [$tech findLayer M6]
-set m6_rule [$trunk_rule getLayerRule $m6]
-if {$m6_rule eq "NULL"} {
-  error "eco edits: the clock_trunk rule has no M6 width"
-}
-puts "eco edits: clock_trunk M6 width [$m6_rule getWidth] to [$m6 getWidth] dbu"
-$m6_rule setWidth [$m6 getWidth]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    dict set eco_rerouted [$net getName] $net
-  }
-}
-puts "eco edits: [dict size $eco_rerouted] trunk nets routed again"
-if {[dict size $eco_rerouted] != 5} {
-  error "eco edits: expected the 5 trunk nets"
-}
+# Sourced by eco_route.tcl (FLOW_ECO_EDITS) with the extracted wires of the
+# routed top loaded. The clock trunk rule's M6 returned to the minimum width in
+# the tree stage (cts.tcl), so the trunk is no longer routed again here.
 
 # Pins beside the strap ends
 # The bank grid's M7 straps end 0.1 um below the north edge, under the north
@@ -145,12 +117,44 @@ foreach violation $pin_violations {
 }
 puts "eco edits: $moved pins moved off the straps"
 
+# Setup margin (eco_upsize.tcl)
+# The threshold swaps (eco.tcl) stop where a failing path has no slower flavour
+# left. Each sign-off mode that times clk at speed is read in turn; shift runs
+# clk at 10 ns. The flow's constraints are read back at the end.
+# Reading the constraints again after the extracted wires also moves the port
+# budgets' reference: every stage reads its SDC before its parasitics
+# (load.tcl), so at_mean_arrival picked the register nearest the mean arrival
+# on wires without parasitics. On top run 21's extracted swap-ECO database that
+# register was clocked 21 ps after the mean at SS, and setup read -26.0 ps and
+# hold +0.2 ps; with the SDC read again after the SPEF, -4.5 ps and -12.9 ps,
+# as sign-off read them (-5.0 ps, -13.6 ps). The repairs after this point
+# (eco_route.tcl) therefore judge the ports as sign-off does.
+set eco_case_ports {scan_en test_mode trst_n}
+set eco_case_cells {}
+source $::env(FLOW_COMMON_DIR)/eco_upsize.tcl
+eco_upsize_setup {func capture bist jtag} [file dirname $::env(FLOW_SDC)] 5.0 4
+
+# Useful skew where a leaf's registers still miss setup (eco_skew.tcl)
+set eco_skew_cell $pad_buffer
+set eco_skew_hold 30.0
+set eco_skew_setup 40.0
+set eco_skew_gain 20.0
+source $::env(FLOW_DESIGN_DIR)/eco_skew.tcl
+eco_skew_leaves
+
 # Repeaters on the setup paths' long wires, and the slow clock leaf
 # (eco_repeaters.tcl, eco_clock_split.tcl)
+# Repeaters go only on paths that still fail after the sizing: in top run 17,
+# 369 repeaters on every path under +10 ps came with a route that ended with
+# 229 violations.
 set eco_repeater_span 60
-set eco_repeater_slack 10
+set eco_repeater_slack 0
 set eco_repeater_cell BUFx6f_ASAP7_75t_SL
-set eco_clock_slew 75
+# Sign-off judges clock slew at TT (60 ps). On top run 21's extracted wires
+# a register leaf's sink slew at TT was 0.92 times that at SS (74.6 against
+# 80.9 ps on clknet_leaf_43_clk_core_0_centre_out), so leaves are split
+# above 64 ps at SS.
+set eco_clock_slew 64
 source $::env(FLOW_DESIGN_DIR)/eco_repeaters.tcl
 source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
