@@ -426,6 +426,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - not run
      - not measured
      - :doc:`closure`
+   * - top 21: top run 20 routed, swap ECO and final stage of 9a18836
+     - GDS, whole sign-off run
+     - -5.0 (sign-off)
+     - -0.007
+     - 2
+     - -13.6 ps at FF (sign-off)
+     - 0
+     - 0 (495 windows)
+     - 4,830.7
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -468,6 +478,9 @@ machine (stages to detailed routing as in commit 3139933), then ``make
 bank-final`` of commits 1793f7e and d88fedc, all at 8 threads; its first
 second-ECO pass (commit 1793f7e) missed sign-off setup by 0.9 ps, and the
 row gives the second.
+Top run 21 is top run 20's global-route database taken through ``make
+top-final`` of commit 9a18836 (detailed routing at 14 threads, later stages at
+8); its second ECO ran at 8 threads with the edits of the following commit.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).
