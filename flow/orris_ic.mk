@@ -79,12 +79,13 @@ $(eval $(call top_stamp,6_cts,$(TOP_LATE) flow/orris_ic/cts.tcl flow/orris_ic/ct
 $(eval $(call top_stamp,7_grt,$(TOP_LATE) flow/orris_ic/global_route.tcl flow/orris_ic/spine_cells.tcl,$(TOP_VT) $(TOP_LATE_THREADS)))
 $(eval $(call top_stamp,8_route,$(TOP_LATE) flow/orris_ic/detail_route.tcl,$(TOP_VT) $(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,8_eco,$(TOP_LATE) flow/common/flat_names.tcl flow/common/extract.tcl flow/common/eco.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
-$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_LATE_THREADS) $(TOP_DONT_USE)))
-$(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS)))
+$(eval $(call top_stamp,8_fix,$(TOP_LATE) flow/common/eco_route.tcl $(TOP_ECO_EDITS),$(TOP_ECO_VT) $(TOP_ROUTE_THREADS) $(TOP_DONT_USE)))
+$(eval $(call top_stamp,8_swap,$(TOP_LATE) flow/common/extract.tcl flow/orris_ic/eco_swap.tcl flow/common/eco_upsize.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS) $(TOP_DONT_USE)))
+$(eval $(call top_stamp,9_final,$(TOP_LATE) flow/common/final.tcl flow/common/clock_arrival.tcl,$(TOP_ECO_VT) $(TOP_LATE_THREADS) from-8_swap))
 $(eval $(call top_stamp,9_final_gds,flow/common/gds.mk build/orris_ic_bank/10_final.gds,$(TOP_ECO_VT)))
 $(eval $(call top_stamp,views,$(TOP_LATE) flow/common/mode_sdc.tcl,$(TOP_ECO_VT)))
 TOP_PLACE_STAGES := 1_synth 2_floorplan 3_pdn 4_scan
-TOP_LATE_STAGES := 5_place 6_cts 7_grt 8_route 8_eco 8_fix 9_final 9_final_gds views
+TOP_LATE_STAGES := 5_place 6_cts 7_grt 8_route 8_eco 8_fix 8_swap 9_final 9_final_gds views
 
 # synthesis by ORFS, with every bank a black box read from its slow view
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
@@ -127,8 +128,8 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/7_grt.hash $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.hash $(TOP_BUILD)/7_grt.odb
 	$(call top_run,8_route,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_ROUTE_THREADS),flow/orris_ic/detail_route.tcl)
 
-$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_eco.odb
-	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
+$(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/9_final.hash $(TOP_BUILD)/8_swap.odb
+	$(call top_run,9_final,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_swap FLOW_STAGE=9_final FLOW_VT="$(TOP_ECO_VT)",flow/common/final.tcl)
 
 # The swap ECO starts from the routed database with its flat names free of the
 # hierarchy divider, so that the SPEF written from it reads back (flat_names.tcl).
@@ -142,17 +143,24 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.hash $(TOP_BUILD)/8_route.odb
 # margin in each at-speed mode, gives the registers of a leaf that miss setup
 # a later clock of their own, puts repeaters halfway along the long wires of
 # paths that still fail, and splits a slow clock leaf; it then repairs slew and
-# hold with buffers on the extracted wires and routes the changed nets again.
+# hold with buffers on the extracted wires and routes the top again.
 # Where the router finds a pin without an access point (DRT-1231, top run 15),
-# the stage takes up the wires around it and routes again. Its route has not
-# yet ended clean: 229 violations in top run 17 (369 repeaters), and 436 in
-# top run 21 (26 cells added, 59 nets and the 189 nets around two pins without
-# access routed again), most of them shorts on M2 to M4 in the spine beside
-# the north edge and at y 190 um. The final stage therefore takes the swap
-# ECO's database; make top-fix runs the second stage alone.
+# the stage takes up the wires around it and routes again. Routed net by net,
+# its route never ended clean (229 violations in top run 17, 436 in top run
+# 21), so the edits now take up the wires of every net and the router routes
+# the whole top again on the kept guides, at the route stage's thread count:
+# 0 violations in top run 22.
 $(TOP_BUILD)/8_fix.odb: $(TOP_BUILD)/8_fix.hash $(TOP_BUILD)/8_eco.odb
-	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef \
+	$(call top_run,8_fix,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_PREVIOUS=8_eco FLOW_STAGE=8_fix FLOW_VT="$(TOP_ECO_VT)" FLOW_SPEF=$(TOP_BUILD)/8_eco_before.spef \
 	  FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_ECO_EDITS=flow/orris_ic/eco_edits.tcl FLOW_ROUTE_REPORT=8_route_drc.rpt,flow/common/eco_route.tcl)
+
+# The third ECO (eco_swap.tcl) swaps threshold flavours, mode by mode, on the
+# extracted wires of the second ECO's new route, which the swap ECO did not
+# judge; it routes nothing. The final stage takes its database.
+$(TOP_BUILD)/8_swap.odb: $(TOP_BUILD)/8_swap.hash $(TOP_BUILD)/8_fix.odb
+	$(call top_run,8_swap_extract,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_fix FLOW_STAGE=8_swap FLOW_VT="$(TOP_ECO_VT)",flow/common/extract.tcl)
+	$(call top_run,8_swap,$(TOP_BANK_VIEWS),FLOW_THREADS=$(TOP_LATE_THREADS) FLOW_PREVIOUS=8_fix FLOW_STAGE=8_swap FLOW_VT="$(TOP_ECO_VT)" \
+	  FLOW_DONT_USE="$(TOP_DONT_USE)",flow/orris_ic/eco_swap.tcl)
 
 $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final_gds.hash $(TOP_BUILD)/9_final.odb build/orris_ic_bank/10_final.gds
 	$(call gds_stream,$(TOP_BUILD),orris_ic,9_final,$(TOP_ECO_VT),$(TOP_BANK_LEF),$(abspath build/orris_ic_bank/10_final.gds))

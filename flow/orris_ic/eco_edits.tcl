@@ -159,3 +159,21 @@ source $::env(FLOW_DESIGN_DIR)/eco_repeaters.tcl
 source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
 eco_split_clock_leaves
+
+# The whole top is routed again
+# Routed again net by net, the second ECO of top run 21 (26 cells added, 59
+# nets, and 189 nets around two pins that had lost their access points,
+# DRT-1231) ended with 436 violations, 227 of them shorts on M2 to M4 in the
+# spine beside the north edge and at y 190 um; the router left the nets beside
+# the changed ones where they were, and each of its iterations took as long as
+# one of the whole top's first route (11 to 16 minutes). So every signal and
+# clock net now loses its wires here and the detailed router routes the whole
+# top again on the global route's guides, which the database keeps for every
+# net; the repairs' new nets get guides from the incremental global route.
+set whole 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set eco_rerouted [$net getName] $net
+  incr whole
+}
+puts "eco edits: all $whole signal and clock nets routed again"

@@ -1,0 +1,206 @@
+# Top third ECO stage: threshold swaps on the second ECO's routed database, mode by mode
+#
+# The second ECO (eco_route.tcl with eco_edits.tcl) routes the whole top again,
+# so its wires are not those that the swap ECO (eco.tcl) judged: in top run 22
+# the flow's final report read setup -35.1 ps after it, from
+# u_fill_stage.fill_parity[5] into bank 4 over RVT repeaters, against -26.0 ps
+# after the swap ECO. A swap keeps a cell's footprint and pins, so this stage
+# routes nothing. Unlike eco.tcl, it reads each sign-off mode's constraints
+# after the SPEF (eco_read_sdc of eco_upsize.tcl), so that the port budgets
+# count from the reference register that sign-off uses, and it keeps a swap
+# only where its endpoint gains and no other path, hold, slew or capacitance
+# loses.
+#
+# The loop below is that of eco_upsize_setup (eco_upsize.tcl) with a flavour
+# step in place of the size step; eco_upsize.tcl keeps its own loop, with
+# which top run 22's second ECO was built, since any edit of it reruns that
+# stage.
+
+set ::clock_tree_built 1
+set previous_stage $::env(FLOW_PREVIOUS)
+set stage $::env(FLOW_STAGE)
+source $::env(FLOW_LOAD)
+source $::env(FLOW_DESIGN_DIR)/finish.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics from a session of their own (extract.tcl), as in eco.tcl
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/${stage}_before.spef
+}
+
+# every flavour that the ECO may use
+set db [ord::get_db]
+foreach vt $::env(FLOW_VT) {
+  set code [dict get {RVT R LVT L SLVT SL} $vt]
+  if {[$db findLib asap7sc7p5t_28_${code}_1x_220121a] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_${code}_1x_220121a.lef
+  }
+}
+
+set eco_case_ports {scan_en test_mode trst_n}
+set eco_case_cells {}
+source $::env(FLOW_COMMON_DIR)/eco_upsize.tcl
+
+# one flavour faster (direction 1) or slower (-1), within the stage's flavours
+set eco_flavours {}
+foreach vt {RVT LVT SLVT} {
+  if {$vt in $::env(FLOW_VT)} {
+    lappend eco_flavours [dict get {RVT R LVT L SLVT SL} $vt]
+  }
+}
+proc eco_flavour_step {name direction} {
+  global eco_flavours
+  if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $name -> base code]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|DLL|DHL|ICG|TAP|DECAP|FILL|TIE)} $name]} {
+    return ""
+  }
+  set index [lsearch $eco_flavours $code]
+  if {$index < 0} {
+    return ""
+  }
+  incr index $direction
+  if {$index < 0 || $index >= [llength $eco_flavours]} {
+    return ""
+  }
+  set other ${base}_[lindex $eco_flavours $index]
+  if {[eco_barred $other] || [get_lib_cells -quiet */$other] eq ""} {
+    return ""
+  }
+  return $other
+}
+
+proc eco_path_cells {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst ne "" && [get_full_name $inst] ni $names} {
+      lappend names [get_full_name $inst]
+    }
+  }
+  return $names
+}
+proc eco_hold_endpoint_slack {name is_port} {
+  if {$is_port} {
+    return [get_property [get_ports $name] slack_min]
+  }
+  return [get_property [get_pins $name] slack_min]
+}
+
+# setup: the cells of each endpoint's worst path under the margin, one flavour
+# faster, one cell at a time
+proc eco_swap_setup {modes sdc_dir margin rounds {paths 400}} {
+  global block
+  set swapped 0
+  set violations [eco_violations]
+  foreach mode $modes {
+    eco_read_sdc $sdc_dir/$mode.sdc
+    puts [format "eco swap: %s mode, setup %.1f ps, tns %.1f ps, hold %.1f ps" $mode \
+      [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    for {set round 0} {$round < $rounds} {incr round} {
+      set work {}
+      foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count $paths -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        lappend work [list $endpoint [expr {[get_ports -quiet $endpoint] ne ""}] [eco_path_cells $path_end]]
+      }
+      if {![llength $work]} break
+      set changed 0
+      foreach item $work {
+        lassign $item endpoint is_port names
+        foreach name $names {
+          set odb_inst [eco_odb_inst $block $name]
+          if {$odb_inst eq "NULL" || ![eco_sizable $odb_inst]} continue
+          set master [[$odb_inst getMaster] getName]
+          set faster [eco_flavour_step $master 1]
+          if {$faster eq ""} continue
+          set end_before [eco_endpoint_slack $endpoint $is_port]
+          if {$end_before >= $margin} break
+          set setup_before [sta::worst_slack -max]
+          set hold_before [sta::worst_slack -min]
+          replace_cell $name $faster
+          set end_after [eco_endpoint_slack $endpoint $is_port]
+          set others_lost [expr {[sta::worst_slack -max] < min($setup_before, $end_after) - 0.05}]
+          if {$end_after <= $end_before + 0.1 || $others_lost ||
+              [sta::worst_slack -min] < min($hold_before, 0.0) ||
+              [eco_violations_worse $violations [eco_violations]]} {
+            replace_cell $name $master
+            continue
+          }
+          incr changed
+          incr swapped
+        }
+      }
+      puts [format "eco swap: %s round %d, %d cells one flavour faster, setup %.1f ps, tns %.1f ps, hold %.1f ps" \
+        $mode $round $changed [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+      if {!$changed} break
+    }
+  }
+  return $swapped
+}
+
+# hold: the cells of each failing endpoint's path one flavour slower, kept where
+# the endpoint gains and setup stays at or above the margin, or where it stood
+proc eco_swap_hold {modes sdc_dir margin {paths 400}} {
+  global block
+  set swapped 0
+  foreach mode $modes {
+    eco_read_sdc $sdc_dir/$mode.sdc
+    set work {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count $paths -endpoint_path_count 1] {
+      if {[get_property $path_end slack] >= 0} continue
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      lappend work [list $endpoint [expr {[get_ports -quiet $endpoint] ne ""}] [eco_path_cells $path_end]]
+    }
+    set changed 0
+    foreach item $work {
+      lassign $item endpoint is_port names
+      foreach name $names {
+        set odb_inst [eco_odb_inst $block $name]
+        if {$odb_inst eq "NULL" || ![eco_sizable $odb_inst]} continue
+        set master [[$odb_inst getMaster] getName]
+        set slower [eco_flavour_step $master -1]
+        if {$slower eq ""} continue
+        set end_before [eco_hold_endpoint_slack $endpoint $is_port]
+        if {$end_before >= 0} break
+        set setup_before [sta::worst_slack -max]
+        set hold_before [sta::worst_slack -min]
+        replace_cell $name $slower
+        set end_after [eco_hold_endpoint_slack $endpoint $is_port]
+        if {$end_after <= $end_before + 0.1 || [sta::worst_slack -max] < min($setup_before, $margin) ||
+            [sta::worst_slack -min] < $hold_before - 0.05} {
+          replace_cell $name $master
+          continue
+        }
+        incr changed
+        incr swapped
+      }
+    }
+    puts [format "eco swap: %s mode, %d cells one flavour slower for hold, setup %.1f ps, hold %.1f ps" \
+      $mode $changed [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+  return $swapped
+}
+
+proc eco_swap_report {modes sdc_dir} {
+  foreach mode $modes {
+    eco_read_sdc $sdc_dir/$mode.sdc
+    puts [format "eco swap: after, %s mode, setup %.1f ps, tns %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" \
+      $mode [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+}
+
+# The at-speed modes time clk at 0.943 ns; shift runs it at 10 ns and is only
+# reported. The setup margin is the second ECO's.
+set sdc_dir [file dirname $::env(FLOW_SDC)]
+set at_speed {func capture bist jtag}
+set faster [eco_swap_setup $at_speed $sdc_dir 5.0 4]
+set slower [eco_swap_hold $at_speed $sdc_dir 5.0]
+eco_swap_report [list {*}$at_speed shift] $sdc_dir
+puts "eco swap: $faster cells one flavour faster, $slower one flavour slower"
+eco_read_sdc $::env(FLOW_SDC)
+
+global_connect
+write_db $build_dir/$stage.odb
