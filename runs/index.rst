@@ -436,6 +436,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (495 windows)
      - 4,830.7
      - :doc:`closure`
+   * - top 22: top run 21's swap ECO, second ECO routed whole, third ECO of swaps, final stage of 887e0d1
+     - GDS, whole sign-off run
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - -4.6 ps at FF (sign-off)
+     - 0
+     - 0 (495 windows)
+     - 4,833.6
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -481,6 +491,9 @@ row gives the second.
 Top run 21 is top run 20's global-route database taken through ``make
 top-final`` of commit 9a18836 (detailed routing at 14 threads, later stages at
 8); its second ECO ran at 8 threads with the edits of the following commit.
+Top run 22 is top run 21's swap-ECO database taken through ``make top-final``
+of commit 887e0d1: the second ECO, now routing the whole top, at 14 threads,
+the third ECO and later stages at 8.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).

@@ -160,6 +160,12 @@ source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
 eco_split_clock_leaves
 
+# The useful-skew buffers sized for the port skew limit, and buffers at the
+# hold misses that the resizer leaves (eco_hold.tcl). Top run 22 ran these as
+# a fourth ECO on the third ECO's database, whose net-by-net route failed;
+# here the whole route below takes them, and the third ECO's swaps follow.
+source $::env(FLOW_DESIGN_DIR)/eco_hold.tcl
+
 # The whole top is routed again
 # Routed again net by net, the second ECO of top run 21 (26 cells added, 59
 # nets, and 189 nets around two pins that had lost their access points,

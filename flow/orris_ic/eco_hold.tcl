@@ -1,0 +1,156 @@
+# Orris-IC top: useful-skew buffers sized for the port skew limit, and buffers
+# at the hold misses that the resizer leaves
+#
+# Sourced by eco_edits.tcl in the second ECO, after its other edits and ahead
+# of the whole route, with the extracted wires of the first route loaded. The
+# whole sign-off run of top run 22 read hold -4.6 ps at FF in every mode on
+# four endpoints, the L2 fill inputs into u_fill_stage.spare[110], [63], [271]
+# and [111], whose registers sit on a leaf clocked about 50 ps after the port
+# budgets' reference register at FF. Their cells are RVT already, so the third
+# ECO had no slower flavour for them, and the resizer's hold repair inserted
+# no buffer there (RSZ-0066), though each endpoint had about 150 ps of setup
+# slack. In top run 22 these edits ran as a fourth ECO on the third ECO's
+# database, routing only the changed nets, and that route failed (DRT-1231,
+# then 393 violations).
+#
+# Each endpoint under the hold margin gets a buffer at its data pin, and
+# another, up to a few, until it meets the margin; a buffer is kept only if
+# the endpoint gains, its setup stays above the floor, and the worst setup and
+# hold elsewhere lose nothing.
+
+set eco_case_ports {scan_en test_mode trst_n}
+set eco_case_cells {}
+source $::env(FLOW_COMMON_DIR)/eco_upsize.tcl
+# The flow's constraints are read again after the SPEF, so that the port
+# budgets count from the reference register that sign-off uses (eco_edits.tcl).
+eco_read_sdc $::env(FLOW_SDC)
+
+# The useful-skew buffers of the second ECO (eco_skew.tcl, BUFx4) clocked
+# their registers too late for the port skew limit: in the whole sign-off run
+# of top run 22, the 21 miss-arbiter registers behind eco_skew_08159 were
+# clocked 61.6 ps after the port registers' mean arrival at SS, against 47.15
+# ps. Each such buffer here takes the size and flavour that clocks its
+# registers earliest while their setup stays above the margin. A probe on the
+# third ECO's database read 638.6 ps at their clock pins with BUFx4 (L) and
+# 610.9 ps with BUFx12f (SL) in the flow's own timing at SS, with 38.8 and
+# 14.3 ps of setup left.
+set eco_skew_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                    BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set eco_skew_margin 5.0
+proc eco_skew_sinks_worst {buffer} {
+  set out [get_pins -of_objects $buffer -filter "direction == output"]
+  set arrival 0
+  set setup INF
+  sta::worst_slack_cmd max
+  foreach clk [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    set late [sta::vertex_worst_arrival_path_rf [lindex [$clk vertices] 0] rise max]
+    if {$late eq "NULL"} {
+      error "eco hold: no clock arrives at [get_full_name $clk]"
+    }
+    set arrival [expr {max($arrival, [$late arrival] * 1e12)}]
+    foreach input [get_pins -of_objects [get_cells -of_objects $clk] -filter "direction == input"] {
+      set slack [get_property $input slack_max]
+      if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+  }
+  return [list $arrival $setup]
+}
+proc eco_skew_resize {} {
+  global eco_skew_sizes eco_skew_margin
+  foreach buffer [get_cells -quiet eco_skew_*] {
+    set name [get_full_name $buffer]
+    set original [get_property $buffer ref_name]
+    set best $original
+    lassign [eco_skew_sinks_worst $buffer] best_arrival best_setup
+    set start_arrival $best_arrival
+    foreach master $eco_skew_sizes {
+      if {[eco_barred $master] || [get_lib_cells -quiet */$master] eq ""} {
+        error "eco hold: $master is barred or not loaded"
+      }
+      replace_cell $name $master
+      lassign [eco_skew_sinks_worst [get_cells $name]] arrival setup
+      if {$arrival < $best_arrival && $setup ne "INF" && $setup >= $eco_skew_margin} {
+        set best $master
+        set best_arrival $arrival
+        set best_setup $setup
+      }
+    }
+    replace_cell $name $best
+    puts [format "eco hold: %s from %s to %s, its registers clocked at %.1f ps for %.1f ps, setup %.1f ps" \
+      $name $original $best $best_arrival $start_arrival $best_setup]
+  }
+}
+eco_skew_resize
+
+set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_hold_margin 3.0
+set eco_hold_setup_floor 40.0
+set eco_hold_most 3
+if {[eco_barred $eco_hold_cell] || [get_lib_cells -quiet */$eco_hold_cell] eq ""} {
+  error "eco hold: $eco_hold_cell is barred or not loaded"
+}
+
+proc eco_hold_buffers {} {
+  global block eco_hold_cell eco_hold_margin eco_hold_setup_floor eco_hold_most
+  set dbu [$block getDbUnitsPerMicron]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      puts "eco hold: output [get_full_name $pin] under the margin is left to the resizer"
+      continue
+    }
+    lappend endpoints [get_full_name $pin]
+  }
+  puts [format "eco hold: %d endpoints under %.1f ps, worst hold %.1f ps, worst setup %.1f ps" \
+    [llength $endpoints] $eco_hold_margin [sta::worst_slack -min] [sta::worst_slack -max]]
+  set added 0
+  foreach endpoint $endpoints {
+    set start [get_property [get_pins $endpoint] slack_min]
+    for {set step 0} {$step < $eco_hold_most} {incr step} {
+      set pin [get_pins $endpoint]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $eco_hold_margin} break
+      if {$setup < $eco_hold_setup_floor} {
+        puts [format "eco hold: %s has %.1f ps of setup, under the floor of %.1f ps" $endpoint $setup $eco_hold_setup_floor]
+        break
+      }
+      set net [get_nets -of_objects $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set setup_before [sta::worst_slack -max]
+      set hold_before [sta::worst_slack -min]
+      set name eco_hold_$added
+      insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_out
+      # insert_buffer may add a number to the names that it is given, so the
+      # buffer is found as the new driver of the pin.
+      set new_driver [get_pins -of_objects [get_nets -of_objects [get_pins $endpoint]] -filter "direction == output"]
+      set name [get_full_name [get_cells -of_objects $new_driver]]
+      if {![string match eco_hold_* $name]} {
+        error "eco hold: no new buffer drives $endpoint after insert_buffer"
+      }
+      set hold_after [get_property [get_pins $endpoint] slack_min]
+      if {$hold_after <= $hold + 0.1 || [sta::worst_slack -max] < $setup_before - 0.05 ||
+          [sta::worst_slack -min] < min($hold_before, $hold_after) - 0.05} {
+        # remove_buffers with no match strips every buffer, so the name is checked first
+        if {[get_cells -quiet $name] eq ""} {
+          error "eco hold: no timing cell $name to remove"
+        }
+        remove_buffers $name
+        puts [format "eco hold: %s removed again at %s (hold %.1f to %.1f ps)" $name $endpoint $hold $hold_after]
+        break
+      }
+      incr added
+    }
+    puts [format "eco hold: %s hold %.1f to %.1f ps, setup %.1f ps" $endpoint $start \
+      [get_property [get_pins $endpoint] slack_min] [get_property [get_pins $endpoint] slack_max]]
+  }
+  puts [format "eco hold: %d buffers, worst hold %.1f ps, worst setup %.1f ps" $added \
+    [sta::worst_slack -min] [sta::worst_slack -max]]
+  return $added
+}
+eco_hold_buffers

@@ -42,16 +42,19 @@ from an empty build folder) is signed off: its whole sign-off run ends
 SIGNOFF PASS (setup +4.7 ps at SS, hold +1.8 ps at FF), and its own checks
 (`make layout-bank`, `make ir-bank`, `make gate-shift-bank`, `make
 gate-xcheck-bank`) pass, scan wire at 4.90% and utilization at 54.7%. Top
-run 21 (top run 20's global-route database through `make top-final` of
-commit 9a18836, on bank run 20's views) is routed to GDS, and its whole
-sign-off run ends SIGNOFF OPEN with three classes open: setup -5.0 ps at SS on 2 endpoints
-(the L2 input `l2_miss_ready` into the miss arbiter), hold -13.6 ps at FF on
-25 (core requests into the request port copies) and -4.6 ps at TT, clock
-slew 74.6 ps at TT on one register leaf, and 2 router violations at two
-north pins; slew, port skew, IR (1.28%), DRC and LVS pass. Its second ECO,
-which mends all three in its own timing, ended its route with 436 violations
-and is not taken (records in [runs/closure.rst](runs/closure.rst)). The
-figures below are release 1.0's unless a line names a later run.
+run 22 (top run 21's swap-ECO database through `make top-final` of commit
+887e0d1: the second ECO with a whole new route and a third ECO of threshold
+swaps, on bank run 20's views) is routed to GDS with 0 router violations,
+and its whole sign-off run leaves two classes open: hold -4.6 ps at FF on 4
+endpoints (the L2 fill inputs into the fill stage's spare registers), and
+port skew 61.6 ps at SS against 47.15 ps on the 21 miss-arbiter registers that
+the second ECO clocks later for setup; setup, slew, clock slew, IR (1.28%),
+DRC, LVS and routing pass. The run ended SIGNOFF FAIL only on the routing
+pending row, which nothing fails any more and which is removed. A fourth ECO
+for both misses did not route clean, and at this commit its edits run inside
+the second ECO ahead of the whole route, which has not been signed off
+(records in [runs/closure.rst](runs/closure.rst)). The figures below are release 1.0's
+unless a line names a later run.
 
 ## Targets and results
 
@@ -69,7 +72,11 @@ Rows that name top run 21 come from commit 9a18836's `make top-final` on top
 run 20's global-route database, the whole sign-off run of its final database
 (`signoff run signoff/orris_ic.toml --record` at commit e24eb89, whose
 changes touch only the second ECO, which the final stage does not take) and
-the top's own check targets on it.
+the top's own check targets on it. Rows that name top run 22 come from
+commit 887e0d1's `make top-final` on top run 21's swap-ECO database (second
+ECO at 14 threads, later stages at 8), `signoff run signoff/orris_ic.toml -j
+10 --record` on its final database at 887e0d1, and the top's own check
+targets on it.
 "Sign-off" figures come from `signoff run --record` at each level
 (`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
 final databases, and "placed" figures from `make top-place`. Timing is at SS
@@ -81,32 +88,32 @@ typical-only arcs, so SRAM paths are estimates.
 | throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 | bench `test=workload` |
 | hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
 | hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
-| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 21, bank run 20) |
+| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 22, bank run 20) |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (894 and 351 at the bank, 1,198 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (bank run 17, top run 17) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
 | bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.7% of the core | sign-off `size`, own check `make layout-bank` (bank run 20) |
-| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 21) |
+| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 22) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
 | bank setup at SS, routed | 0.943 ns in every mode | WNS +4.7 ps (func, capture and bist), shift +377.0 ps; output setup +14.9 ps | sign-off `slack` (bank run 20) |
 | bank hold | every mode at FF and SS | +1.8 ps worst (FF) | sign-off `slack` (bank run 20) |
 | bank slew and clock slew | Liberty and SDC limits | pass; clock pins 51.1 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 20) |
 | bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 20) |
 | bank clock | inside the top's 595 ps and 100 ps | 244.5 ps mean arrival at the port registers at SS, 34.8 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 20) |
-| top setup and hold, routed | 0.943 ns in every mode | setup -5.0 ps at SS in func, capture, bist and jtag (2 of 11,362 endpoints, `l2_miss_ready` into the miss arbiter), passing in shift; hold -13.6 ps at FF in every mode (25 endpoints, `core_req_addr` into the request port copies), -4.6 ps at TT (3), passing at SS | sign-off `slack` (top run 21) |
-| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew passes; port skew passes (27.2 ps at SS against 47.15 ps); clock slew 74.6 ps at TT on 16 of 3,942 pins, all on one register leaf | sign-off `electrical`, `clocks` (top run 21) |
-| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); 2 router violations (M7 spacing between two north pins and the ends of VDD straps) | sign-off `drc`, `lvs`, `routing` (top run 21) |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 603.3 ps insertion at SS at the top registers (571.3 ps at the bank registers, 554.5 ps at the SRAMs) against 595 ps in every mode; skew 85.9 ps at SS and 61.8 ps at FF; FF insertion 406.1 ps | own check `make clock-report` (top run 21, bank run 20) |
-| setup and hold, flat across both levels | 0.943 ns in every mode | setup -40.5 ps at SS in func, capture, bist and jtag (213 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -25.2 ps at FF in func, bist and jtag (50 endpoints) and -18.1 ps in shift and capture | own check `make flat-timing` (top run 21, bank run 20) |
-| SLVT share | at most 35% per level | bank 1.4%, top 11.5% of the cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 21) |
+| top setup and hold, routed | 0.943 ns in every mode | setup passes at every corner in every mode (+2.0 ps at SS); hold -4.6 ps at FF in every mode (4 of 11,357 endpoints, `l2_fill_data` into `u_fill_stage.spare`), passing at SS and TT | sign-off `slack` (top run 22) |
+| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew passes; clock slew passes (42.6 ps at TT); port skew 61.6 ps at SS against 47.15 ps in func, capture, bist and jtag on 21 of 2,222 port registers (the miss arbiter's, behind the second ECO's useful-skew buffer), passing at TT and FF | sign-off `electrical`, `clocks` (top run 22) |
+| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 22) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 638.6 ps insertion and 121.2 ps skew at SS in every mode, the late end at the 21 registers behind the second ECO's useful-skew buffer (571.2 ps at the bank registers, 554.4 ps at the SRAMs); FF passes (415.3 ps, 71.1 ps) | own check `make clock-report` (top run 22, bank run 20) |
+| setup and hold, flat across both levels | 0.943 ns in every mode | setup -46.7 ps at SS in func, capture, bist and jtag (218 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -16.7 ps at FF in func, bist and jtag (28 endpoints) and -11.0 ps in shift and capture, -3.5 ps at SS | own check `make flat-timing` (top run 22, bank run 20) |
+| SLVT share | at most 35% per level | bank 1.4%, top 11.6% of the cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 22) |
 | bank IR drop | 1% at 1.25x the heavier load | 0.528% (VDD) and 0.563% (VSS), BIST case 18.7 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 20) |
 | bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 20) |
 | bank power on the workload | recorded | 45.2 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 20) |
-| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.2 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.513% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.6 mW) against 1.6% | own check `make ir-top` (top run 21, bank run 20), sign-off `ir` (top run 21) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 21): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 21 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 21) |
-| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.19% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 21) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 21, on bank run 20) |
-| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 21, on bank run 20) |
-| modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 21): setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF and TT in every mode and passes at SS | sign-off (bank run 20, top run 21) |
+| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.2 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.513% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.7 mW) against 1.6% | own check `make ir-top` (top run 22, bank run 20), sign-off `ir` (top run 22) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 22): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 21 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 22) |
+| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.19% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 22) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 22, on bank run 20) |
+| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 22, on bank run 20) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 22): setup passes in every mode, hold fails at FF in every mode and passes at SS and TT | sign-off (bank run 20, top run 22) |
 
 ## Documents and RTL
 
@@ -215,16 +222,16 @@ traced.
 
 Every miss of the sign-off command and of our own checks is listed with its
 figure in `signoff/pending`. Figures are from release 1.0's run (bank run 17,
-top run 17, commit bdd7f4c) unless a line names another. Top run 21's whole
-sign-off run passes slew, port skew, IR (1.28% on VDD, 1.36% on VSS against
-1.6%), DRC and LVS, which release 1.0 missed. The main ones:
+top run 17, commit bdd7f4c) unless a line names another. Top run 22's whole
+sign-off run passes setup, slew, clock slew, IR (1.28% on VDD, 1.36% on VSS
+against 1.6%), DRC, LVS and routing, which release 1.0 missed. The main ones:
 
-- Top setup (top run 21): -5.0 ps at SS on 2 endpoints, the L2 input `l2_miss_ready` through three wire buffers and four gates into the miss arbiter's `l2_miss_addr` registers, whose leaf is clocked about 30 ps before the register band's mean arrival, from which the input budget counts. The response words, which set top run 17's -60.8 ps, no longer fail; which change since then did it has not been traced.
-- Top hold (top run 21): -13.6 ps at FF on 25 endpoints (`core_req_addr` into the request port copies, whose registers are clocked up to 68 ps after the budget's reference register at FF) and -4.6 ps at TT on 3 (`l2_fill_id` into `u_fill_stage.spare`), in every mode. The flow read these ports 21 ps off: every stage reads its SDC before its parasitics, so `at_mean_arrival` picks its reference register on wires without parasitics, and on the routed top that register was clocked 21 ps after the mean. The flow's final report read setup -26.0 ps and hold +0.2 ps where sign-off read -5.0 and -13.6 ps. The common stages are to read the SDC again after the SPEF; that reruns both levels from the bank's ECO on and has not been done.
-- Top clock slew (top run 21): 74.6 ps at TT against 60 ps on 16 sinks of `clknet_leaf_43_clk_core_0_centre_out`. The second ECO's leaf split judged slew at SS against 75 ps, which that leaf (80.9 ps at SS) passed before; it now splits above 64 ps at SS.
-- Top routing (top run 21): 2 M7 spacing violations between the north pins `core_req_addr[306]` and `[309]` and the ends of VDD straps of the bank grid.
-- The second ECO stage (`make top-fix`) of top run 21 moves both pins to clear tracks, gives the 21 miss-arbiter registers of the early leaf a later clock of their own (setup +7.2 ps in its own timing), splits the slow leaf and repairs hold on the SDC read after the SPEF, but its route ended with 436 violations (227 shorts), most of them in the spine beside the north edge, among the nets that the stage takes up around two pins that the router found no access point to (DRT-1231). The final stage does not take it, as in top run 17 (229 violations).
-- Flat timing across both levels (top run 21, bank run 20): setup -40.5 ps at SS on 213 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[143]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes; hold -25.2 ps at FF, worst on the same request path as the top's sign-off (-13.6 ps there); the gap has not been traced (`make flat-timing`). Top run 17's -298.6 ps through the stage into bank 7 no longer appears; the slew limit at the bank pins (since top run 18) is the likelier cause, not traced. Flat clock insertion is 603.3 ps at SS at the top registers against 595 ps (`make clock-report`); skew passes at 85.9 ps, and FF passes.
+- Top hold (top run 22): -4.6 ps at FF in every mode on 4 endpoints, the L2 fill inputs `l2_fill_data` into `u_fill_stage.spare[110]`, `[63]`, `[271]` and `[111]`, whose registers are clocked about 50 ps after the port budgets' reference register at FF, through cells that are RVT already. The resizer inserts no buffer there (RSZ-0066), though each has about 150 ps of setup slack; why has not been traced. Top run 21's misses at the request port copies (-13.6 ps) and at TT no longer appear.
+- Top port skew (top run 22): 61.6 ps at SS against 47.15 ps on the 21 miss-arbiter registers that the second ECO's useful skew (`flow/orris_ic/eco_skew.tcl`) put behind a `BUFx4` of their own, clocked 61.6 ps after the port registers' mean; that edit judges setup and hold but not the port skew limit. It mended top run 21's setup miss at `l2_miss_ready`.
+- A fourth ECO on top run 22's third-ECO database (`flow/orris_ic/eco_hold.tcl` through `eco_route.tcl`) sized that buffer to `BUFx12f` (SLVT), 27.7 ps earlier in the flow's timing, and put 11 buffers at the hold endpoints under 3 ps; it routed only the changed nets, and the router again found a pin without an access point (DRT-1231, the SE pin of `u_fill_stage.head[212]`, a register that the edits did not touch). The stage then took up 74 nets around that pin, and its route had climbed to 393 violations when it was stopped; the final stage takes the third ECO's database. At this commit the second ECO runs those edits ahead of its whole route (`flow/orris_ic/eco_edits.tcl`).
+- The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
+- The second ECO now routes the whole top again (0 violations in top run 22, 3,096 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
+- Flat timing across both levels (top run 22, bank run 20): setup -46.7 ps at SS on 218 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 21: -40.5 ps); the gap has not been traced (`make flat-timing`). Hold -16.7 ps at FF, worst on the same fill input as the top's sign-off (-4.6 ps there). Top run 17's -298.6 ps through the stage into bank 7 no longer appears; the slew limit at the bank pins (since top run 18) is the likelier cause, not traced. Flat clock insertion is 638.6 ps at SS and skew 121.2 ps (`make clock-report`), both at the 21 registers behind the second ECO's useful-skew buffer; top run 21, without it, missed only insertion (603.3 ps). FF passes. The useful skew is to come out or be bounded by both clock limits, and the setup miss at `l2_miss_ready` that it mended is then to be met another way.
 - Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. Top run 21 is built on its views. The bank's second ECO holds its own copy of the sizing pass that the top's second ECO takes from `flow/common/eco_upsize.tcl`; the bank is to use the shared file at its next rebuild, since any edit of its ECO script reruns that stage and every later one at both levels.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
