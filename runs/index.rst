@@ -446,6 +446,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (495 windows)
      - 4,833.6
      - :doc:`closure`
+   * - top 23 (trial): top run 21's swap ECO, second ECO with the hold and skew-buffer edits routed whole, third ECO, final stage of e3a4d55
+     - GDS, no sign-off run
+     - +5.8 (third ECO, own timing)
+     - 0
+     - 0
+     - -5.5 ps (third ECO, own timing)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -494,6 +504,8 @@ top-final`` of commit 9a18836 (detailed routing at 14 threads, later stages at
 Top run 22 is top run 21's swap-ECO database taken through ``make top-final``
 of commit 887e0d1: the second ECO, now routing the whole top, at 14 threads,
 the third ECO and later stages at 8.
+Top run 23 is the same database through ``make top-final`` of commit
+e3a4d55 at the same thread counts; it was not signed off.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).

@@ -17,7 +17,7 @@ the inner column, the four lane output queues (orange, green, red, purple) by
 the signal ports on the east edge that faces the spine; fillers and decaps are
 drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
 [doc/layout/orris_ic.png](doc/layout/orris_ic.png). Both are drawn by
-`scripts/layout_picture.py` from the final databases.
+`scripts/layout_picture.py` from the final databases (bank run 20, top run 22).
 
 Release 1.0 is tag v1.0 (commit 330865d). Its flow and databases are those of
 commit bdd7f4c, on which one `make signoff`
@@ -51,9 +51,10 @@ port skew 61.6 ps at SS against 47.15 ps on the 21 miss-arbiter registers that
 the second ECO clocks later for setup; setup, slew, clock slew, IR (1.28%),
 DRC, LVS and routing pass. The run ended SIGNOFF FAIL only on the routing
 pending row, which nothing fails any more and which is removed. A fourth ECO
-for both misses did not route clean, and at this commit its edits run inside
-the second ECO ahead of the whole route, which has not been signed off
-(records in [runs/closure.rst](runs/closure.rst)). The figures below are release 1.0's
+for both misses did not route clean; at this commit its edits run inside the
+second ECO ahead of the whole route (top run 23, commit e3a4d55: routed clean,
+setup +5.8 ps and hold -5.5 ps on 3 scan inputs in the flow's own timing, not
+signed off; records in [runs/closure.rst](runs/closure.rst)). The figures below are release 1.0's
 unless a line names a later run.
 
 ## Targets and results
@@ -229,6 +230,7 @@ against 1.6%), DRC, LVS and routing, which release 1.0 missed. The main ones:
 - Top hold (top run 22): -4.6 ps at FF in every mode on 4 endpoints, the L2 fill inputs `l2_fill_data` into `u_fill_stage.spare[110]`, `[63]`, `[271]` and `[111]`, whose registers are clocked about 50 ps after the port budgets' reference register at FF, through cells that are RVT already. The resizer inserts no buffer there (RSZ-0066), though each has about 150 ps of setup slack; why has not been traced. Top run 21's misses at the request port copies (-13.6 ps) and at TT no longer appear.
 - Top port skew (top run 22): 61.6 ps at SS against 47.15 ps on the 21 miss-arbiter registers that the second ECO's useful skew (`flow/orris_ic/eco_skew.tcl`) put behind a `BUFx4` of their own, clocked 61.6 ps after the port registers' mean; that edit judges setup and hold but not the port skew limit. It mended top run 21's setup miss at `l2_miss_ready`.
 - A fourth ECO on top run 22's third-ECO database (`flow/orris_ic/eco_hold.tcl` through `eco_route.tcl`) sized that buffer to `BUFx12f` (SLVT), 27.7 ps earlier in the flow's timing, and put 11 buffers at the hold endpoints under 3 ps; it routed only the changed nets, and the router again found a pin without an access point (DRT-1231, the SE pin of `u_fill_stage.head[212]`, a register that the edits did not touch). The stage then took up 74 nets around that pin, and its route had climbed to 393 violations when it was stopped; the final stage takes the third ECO's database. At this commit the second ECO runs those edits ahead of its whole route (`flow/orris_ic/eco_edits.tcl`).
+- Top run 23 (trial, commit e3a4d55, not signed off): with the fourth ECO's edits inside the second ECO, the whole route ends clean and the third ECO reads setup +5.8 ps, but hold -5.5 ps on 3 scan inputs of the skewed miss-arbiter registers, fed straight from the chain's previous flop; the hold buffers were chosen on the first route's wires, and the new route moved hold by up to 8 ps. The skew buffer (`BUFx16f`, 602.8 ps in the flow's timing at SS) still leaves those registers over the flat insertion limit.
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
 - The second ECO now routes the whole top again (0 violations in top run 22, 3,096 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
 - Flat timing across both levels (top run 22, bank run 20): setup -46.7 ps at SS on 218 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 21: -40.5 ps); the gap has not been traced (`make flat-timing`). Hold -16.7 ps at FF, worst on the same fill input as the top's sign-off (-4.6 ps there). Top run 17's -298.6 ps through the stage into bank 7 no longer appears; the slew limit at the bank pins (since top run 18) is the likelier cause, not traced. Flat clock insertion is 638.6 ps at SS and skew 121.2 ps (`make clock-report`), both at the 21 registers behind the second ECO's useful-skew buffer; top run 21, without it, missed only insertion (603.3 ps). FF passes. The useful skew is to come out or be bounded by both clock limits, and the setup miss at `l2_miss_ready` that it mended is then to be met another way.
