@@ -17,7 +17,7 @@ TOP_VT := RVT LVT
 # that flavour too.
 TOP_ECO_VT := RVT LVT SLVT
 # the second ECO's edits of the routed database
-TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_hold.tcl flow/orris_ic/eco_skew.tcl flow/orris_ic/eco_repeaters.tcl flow/common/eco_clock_split.tcl flow/common/eco_upsize.tcl
+TOP_ECO_EDITS := flow/orris_ic/eco_edits.tcl flow/orris_ic/eco_hold.tcl flow/orris_ic/eco_repeaters.tcl flow/common/eco_clock_split.tcl flow/common/eco_upsize.tcl
 # Synthesis, floorplan and scan read the placed bank's views, so that CI can run
 # them early. Placement and every later stage read the routed bank's views,
 # because the placed views give the bank's outputs a negative clock-to-output

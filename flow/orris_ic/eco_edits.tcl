@@ -134,21 +134,25 @@ set eco_case_cells {}
 source $::env(FLOW_COMMON_DIR)/eco_upsize.tcl
 eco_upsize_setup {func capture bist jtag} [file dirname $::env(FLOW_SDC)] 5.0 4
 
-# Useful skew where a leaf's registers still miss setup (eco_skew.tcl)
-set eco_skew_cell $pad_buffer
-set eco_skew_hold 30.0
-set eco_skew_setup 40.0
-set eco_skew_gain 20.0
-source $::env(FLOW_DESIGN_DIR)/eco_skew.tcl
-eco_skew_leaves
+# No useful skew
+# Top runs 21 to 23 clocked the early miss-arbiter registers of
+# clknet_leaf_0_clk_core_3_out later through a buffer of their own, which met
+# setup from l2_miss_ready but broke the port skew limit at sign-off (61.6 ps at
+# SS against 47.15 ps, top run 22) and the flat insertion and skew limits (638.6
+# ps, 121.2 ps). Those paths now take repeaters like any other (below). On top
+# run 21's extracted swap-ECO database the worst of them (-4.5 ps at SS into
+# u_miss_arbiter.l2_miss_addr[20]) spent 70.4 ps in an OA33x2 driving 27.2 fF
+# at a 159.6 ps slew and 30.5 ps in that wire, to a register far from the gate.
 
 # Repeaters on the setup paths' long wires, and the slow clock leaf
 # (eco_repeaters.tcl, eco_clock_split.tcl)
-# Repeaters go only on paths that still fail after the sizing: in top run 17,
-# 369 repeaters on every path under +10 ps came with a route that ended with
-# 229 violations.
+# Repeaters go only on paths near failing after the sizing: in top run 17,
+# 369 repeaters on every path under +10 ps came with a net-by-net route that
+# ended with 229 violations. The whole route since top run 22 routed every net
+# clean; paths under +5 ps, four on top run 21's database, get repeaters, since
+# the new route moved setup by up to 9 ps (top run 22).
 set eco_repeater_span 60
-set eco_repeater_slack 0
+set eco_repeater_slack 5
 set eco_repeater_cell BUFx6f_ASAP7_75t_SL
 # Sign-off judges clock slew at TT (60 ps). On top run 21's extracted wires
 # a register leaf's sink slew at TT was 0.92 times that at SS (74.6 against
@@ -160,11 +164,12 @@ source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
 eco_split_clock_leaves
 
-# The useful-skew buffers sized for the port skew limit, and buffers at the
-# hold misses that the resizer leaves (eco_hold.tcl). Top run 22 ran these as
-# a fourth ECO on the third ECO's database, whose net-by-net route failed;
-# here the whole route below takes them, and the third ECO's swaps follow.
+# Buffers at the hold misses that the resizer leaves (eco_hold.tcl). Top run
+# 22 ran these as a fourth ECO on the third ECO's database, whose net-by-net
+# route failed; here the whole route below takes them, and the third ECO's
+# swaps follow.
 source $::env(FLOW_DESIGN_DIR)/eco_hold.tcl
+eco_report "after the edits"
 
 # The whole top is routed again
 # Routed again net by net, the second ECO of top run 21 (26 cells added, 59

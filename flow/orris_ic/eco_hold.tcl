@@ -1,5 +1,4 @@
-# Orris-IC top: useful-skew buffers sized for the port skew limit, and buffers
-# at the hold misses that the resizer leaves
+# Orris-IC top: buffers at the hold misses that the resizer leaves
 #
 # Sourced by eco_edits.tcl in the second ECO, after its other edits and ahead
 # of the whole route, with the extracted wires of the first route loaded. The
@@ -25,67 +24,11 @@ source $::env(FLOW_COMMON_DIR)/eco_upsize.tcl
 # budgets count from the reference register that sign-off uses (eco_edits.tcl).
 eco_read_sdc $::env(FLOW_SDC)
 
-# The useful-skew buffers of the second ECO (eco_skew.tcl, BUFx4) clocked
-# their registers too late for the port skew limit: in the whole sign-off run
-# of top run 22, the 21 miss-arbiter registers behind eco_skew_08159 were
-# clocked 61.6 ps after the port registers' mean arrival at SS, against 47.15
-# ps. Each such buffer here takes the size and flavour that clocks its
-# registers earliest while their setup stays above the margin. A probe on the
-# third ECO's database read 638.6 ps at their clock pins with BUFx4 (L) and
-# 610.9 ps with BUFx12f (SL) in the flow's own timing at SS, with 38.8 and
-# 14.3 ps of setup left.
-set eco_skew_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                    BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set eco_skew_margin 5.0
-proc eco_skew_sinks_worst {buffer} {
-  set out [get_pins -of_objects $buffer -filter "direction == output"]
-  set arrival 0
-  set setup INF
-  sta::worst_slack_cmd max
-  foreach clk [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-    set late [sta::vertex_worst_arrival_path_rf [lindex [$clk vertices] 0] rise max]
-    if {$late eq "NULL"} {
-      error "eco hold: no clock arrives at [get_full_name $clk]"
-    }
-    set arrival [expr {max($arrival, [$late arrival] * 1e12)}]
-    foreach input [get_pins -of_objects [get_cells -of_objects $clk] -filter "direction == input"] {
-      set slack [get_property $input slack_max]
-      if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
-        set setup $slack
-      }
-    }
-  }
-  return [list $arrival $setup]
-}
-proc eco_skew_resize {} {
-  global eco_skew_sizes eco_skew_margin
-  foreach buffer [get_cells -quiet eco_skew_*] {
-    set name [get_full_name $buffer]
-    set original [get_property $buffer ref_name]
-    set best $original
-    lassign [eco_skew_sinks_worst $buffer] best_arrival best_setup
-    set start_arrival $best_arrival
-    foreach master $eco_skew_sizes {
-      if {[eco_barred $master] || [get_lib_cells -quiet */$master] eq ""} {
-        error "eco hold: $master is barred or not loaded"
-      }
-      replace_cell $name $master
-      lassign [eco_skew_sinks_worst [get_cells $name]] arrival setup
-      if {$arrival < $best_arrival && $setup ne "INF" && $setup >= $eco_skew_margin} {
-        set best $master
-        set best_arrival $arrival
-        set best_setup $setup
-      }
-    }
-    replace_cell $name $best
-    puts [format "eco hold: %s from %s to %s, its registers clocked at %.1f ps for %.1f ps, setup %.1f ps" \
-      $name $original $best $best_arrival $start_arrival $best_setup]
-  }
-}
-eco_skew_resize
-
 set eco_hold_cell BUFx2_ASAP7_75t_R
-set eco_hold_margin 3.0
+# The whole route that follows moves hold: top run 23 chose its buffers at a
+# 3 ps margin (worst hold +3.1 ps before the route) and read -5.5 ps after
+# it. So each endpoint under 8 ps gets buffers here.
+set eco_hold_margin 8.0
 set eco_hold_setup_floor 40.0
 set eco_hold_most 3
 if {[eco_barred $eco_hold_cell] || [get_lib_cells -quiet */$eco_hold_cell] eq ""} {

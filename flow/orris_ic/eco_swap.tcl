@@ -192,14 +192,111 @@ proc eco_swap_report {modes sdc_dir} {
   }
 }
 
+# clock insertion: the clock buffers above the latest top registers one
+# flavour faster
+# The flat clock limits (make clock-report) judge the late arrival of clk at
+# every register at SS, derates included, against 595 ps. The top's own
+# registers are clocked by the top's tree alone, so the flow's timing gives
+# their arrival as flat timing does. Top run 21 read 603.3 ps there, on the
+# request-port copies and BIST status registers of the bottom band, whose
+# leaves are LVT. For each such register, the buffers from its leaf up the
+# tree are made one flavour faster, one at a time, until its arrival is under
+# the target; a swap is kept only if the latest of those registers gains, and
+# no setup path (beyond the margin), hold check, slew or capacitance loses.
+proc eco_swap_top_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[[[$pin instance] cell] name] ne "orris_ic_bank"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc eco_swap_latest {pins} {
+  sta::worst_slack_cmd max
+  set worst 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "eco swap: no clock arrives at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, [$path arrival] * 1e12)}]
+  }
+  return $worst
+}
+proc eco_swap_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+proc eco_swap_clock_late {sdc target margin {depth 4}} {
+  global block
+  eco_read_sdc $sdc
+  set violations [eco_violations]
+  set late {}
+  set drivers {}
+  foreach pin [eco_swap_top_clock_pins] {
+    if {[eco_swap_latest [list $pin]] <= $target} continue
+    set driver [eco_swap_driver $pin]
+    if {$driver eq ""} {
+      error "eco swap: no clock driver for [get_full_name $pin]"
+    }
+    dict lappend late [get_full_name $driver] $pin
+    dict set drivers [get_full_name $driver] $driver
+  }
+  puts [format "eco swap: %d top registers on %d clock drivers clocked after %.1f ps at SS" \
+    [llength [concat {*}[dict values $late]]] [dict size $late] $target]
+  set swapped 0
+  dict for {leaf pins} $late {
+    set cell [dict get $drivers $leaf]
+    set start [eco_swap_latest $pins]
+    for {set level 0} {$level < $depth && $cell ne ""} {incr level} {
+      set arrival [eco_swap_latest $pins]
+      if {$arrival <= $target} break
+      set name [get_full_name $cell]
+      set odb_inst [eco_odb_inst $block $name]
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      set above ""
+      if {[llength $inputs] == 1} {
+        set above [eco_swap_driver $inputs]
+      }
+      set master [[$odb_inst getMaster] getName]
+      set faster [eco_flavour_step $master 1]
+      if {$faster ne "" && ![[$odb_inst getMaster] isBlock]} {
+        set setup_before [sta::worst_slack -max]
+        set hold_before [sta::worst_slack -min]
+        replace_cell $cell $faster
+        set after [eco_swap_latest $pins]
+        if {$after > $arrival - 0.1 || [sta::worst_slack -max] < min($setup_before, $margin) ||
+            [sta::worst_slack -min] < min($hold_before, 0.0) ||
+            [eco_violations_worse $violations [eco_violations]]} {
+          replace_cell $cell $master
+        } else {
+          incr swapped
+          puts [format "eco swap: clock %s %s to %s, its latest registers %.1f to %.1f ps" $name $master $faster $arrival $after]
+        }
+      }
+      set cell $above
+    }
+    puts [format "eco swap: clock driver %s, %d registers, latest %.1f to %.1f ps" $leaf [llength $pins] $start [eco_swap_latest $pins]]
+  }
+  puts [format "eco swap: %d clock buffers one flavour faster, latest top register %.1f ps, setup %.1f ps, hold %.1f ps" \
+    $swapped [eco_swap_latest [eco_swap_top_clock_pins]] [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $swapped
+}
+
 # The at-speed modes time clk at 0.943 ns; shift runs it at 10 ns and is only
 # reported. The setup margin is the second ECO's.
 set sdc_dir [file dirname $::env(FLOW_SDC)]
 set at_speed {func capture bist jtag}
+# 8 ps under the flat limit allows for the flow's timing against flat timing's.
+set clock_faster [eco_swap_clock_late $sdc_dir/func.sdc [expr {595.0 - 8.0}] 5.0]
 set faster [eco_swap_setup $at_speed $sdc_dir 5.0 4]
 set slower [eco_swap_hold $at_speed $sdc_dir 5.0]
 eco_swap_report [list {*}$at_speed shift] $sdc_dir
-puts "eco swap: $faster cells one flavour faster, $slower one flavour slower"
+puts "eco swap: $clock_faster clock buffers and $faster cells one flavour faster, $slower one flavour slower"
 eco_read_sdc $::env(FLOW_SDC)
 
 global_connect

@@ -160,7 +160,7 @@ database. Other targets:
 | `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again |
 | `make bank-final` | bank clock tree, routing, ECOs, final database, GDS, LEF, Liberty per corner and SDC per mode |
 | `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the name stage, the swap ECO, GDS and SDC per mode |
-| `make top-fix` | the top's second ECO stage on the swap ECO's database (pin moves, sizing, useful skew, repeaters, a leaf split, slew and hold buffers, changed nets routed again), which the final stage does not take |
+| `make top-fix` | the top's second ECO stage on the swap ECO's database (pin moves, sizing, repeaters, a leaf split, slew and hold buffers, the whole top routed again), which the final stage does not take |
 | `make checks` | our own checks: layout, IR drop, scan shift, BIST and four-state reset on the netlists, flat timing and the flat clock report |
 | `make views` | the hand-off views of both levels, each read back (below) |
 | `make test-descriptions` | the chain and BIST descriptions in doc/test/ |
