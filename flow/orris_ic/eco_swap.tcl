@@ -202,7 +202,11 @@ proc eco_swap_report {modes sdc_dir} {
 # leaves are LVT. For each such register, the buffers from its leaf up the
 # tree are made one flavour faster, one at a time, until its arrival is under
 # the target; a swap is kept only if the latest of those registers gains, and
-# no setup path (beyond the margin), hold check, slew or capacitance loses.
+# no setup path (beyond the margin), the total negative slack, hold check, slew
+# or capacitance loses. In top run 24's first third ECO, without the total
+# negative slack in that test, the swap of clkbuf_1_1__f_clk_core_3_out made
+# the miss arbiter's registers earlier too, and their setup from l2_miss_ready
+# fell to -17.9 ps while another path held the worst slack.
 proc eco_swap_top_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -266,10 +270,12 @@ proc eco_swap_clock_late {sdc target margin {depth 4}} {
       set faster [eco_flavour_step $master 1]
       if {$faster ne "" && ![[$odb_inst getMaster] isBlock]} {
         set setup_before [sta::worst_slack -max]
+        set tns_before [sta::total_negative_slack -max]
         set hold_before [sta::worst_slack -min]
         replace_cell $cell $faster
         set after [eco_swap_latest $pins]
         if {$after > $arrival - 0.1 || [sta::worst_slack -max] < min($setup_before, $margin) ||
+            [sta::total_negative_slack -max] < $tns_before - 0.05 ||
             [sta::worst_slack -min] < min($hold_before, 0.0) ||
             [eco_violations_worse $violations [eco_violations]]} {
           replace_cell $cell $master
@@ -287,16 +293,90 @@ proc eco_swap_clock_late {sdc target margin {depth 4}} {
   return $swapped
 }
 
+# clock leaves one flavour slower for registers that miss setup
+# Without the useful skew of top runs 21 to 23, the whole route of top run 24
+# left the miss arbiter's registers on clknet_leaf_0_clk_core_3_out missing
+# setup from l2_miss_ready by up to 17.9 ps at SS, through cells that are
+# SLVT already; those registers are clocked about 30 ps before the port
+# registers' mean. A probe on that database made the leaf's buffer RVT: that
+# endpoint went to -4.2 ps, with hold at +3.2 ps. Here the clock driver of
+# each register that misses setup goes one flavour slower, kept only if that
+# endpoint gains, no setup path, the total negative slack, hold check, slew or
+# capacitance loses, its registers stay under the flat insertion target, and
+# the leaf's latest arrival moves by at most shift_most, which keeps registers
+# that start early inside the port skew limit (47.15 ps about the mean).
+proc eco_swap_clock_early {sdc target margin shift_most {rounds 2}} {
+  global block
+  eco_read_sdc $sdc
+  set violations [eco_violations]
+  set swapped 0
+  set start {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin is_port]} continue
+      set clk [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+      if {[llength $clk] != 1} continue
+      set driver [eco_swap_driver $clk]
+      if {$driver eq ""} continue
+      set name [get_full_name $driver]
+      if {![dict exists $drivers $name]} {
+        dict set drivers $name [list $driver $pin]
+      }
+    }
+    set changed 0
+    dict for {name item} $drivers {
+      lassign $item driver endpoint
+      set odb_inst [eco_odb_inst $block $name]
+      if {$odb_inst eq "NULL" || [[$odb_inst getMaster] isBlock]} continue
+      set master [[$odb_inst getMaster] getName]
+      set slower [eco_flavour_step $master -1]
+      if {$slower eq ""} continue
+      set out [get_pins -of_objects $driver -filter "direction == output"]
+      set sinks [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]
+      set arrival [eco_swap_latest $sinks]
+      if {![dict exists $start $name]} {
+        dict set start $name $arrival
+      }
+      set end_before [get_property $endpoint slack_max]
+      set setup_before [sta::worst_slack -max]
+      set tns_before [sta::total_negative_slack -max]
+      set hold_before [sta::worst_slack -min]
+      replace_cell $driver $slower
+      set after [eco_swap_latest $sinks]
+      set end_after [get_property $endpoint slack_max]
+      if {$end_after <= $end_before + 0.1 || [sta::worst_slack -max] < min($setup_before, $margin) - 0.05 ||
+          [sta::total_negative_slack -max] < $tns_before - 0.05 ||
+          [sta::worst_slack -min] < min($hold_before, 0.0) ||
+          [eco_violations_worse $violations [eco_violations]] ||
+          $after > $target || $after - [dict get $start $name] > $shift_most} {
+        replace_cell $driver $master
+        continue
+      }
+      incr changed
+      incr swapped
+      puts [format "eco swap: clock %s %s to %s, its registers' latest arrival %.1f to %.1f ps, %s setup %.1f to %.1f ps" \
+        $name $master $slower $arrival $after [get_full_name $endpoint] $end_before $end_after]
+    }
+    puts [format "eco swap: clock round %d, %d clock buffers one flavour slower, setup %.1f ps, tns %.1f ps, hold %.1f ps" \
+      $round $changed [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    if {!$changed} break
+  }
+  return $swapped
+}
+
 # The at-speed modes time clk at 0.943 ns; shift runs it at 10 ns and is only
 # reported. The setup margin is the second ECO's.
 set sdc_dir [file dirname $::env(FLOW_SDC)]
 set at_speed {func capture bist jtag}
 # 8 ps under the flat limit allows for the flow's timing against flat timing's.
 set clock_faster [eco_swap_clock_late $sdc_dir/func.sdc [expr {595.0 - 8.0}] 5.0]
+set clock_slower [eco_swap_clock_early $sdc_dir/func.sdc [expr {595.0 - 8.0}] 5.0 25.0]
 set faster [eco_swap_setup $at_speed $sdc_dir 5.0 4]
 set slower [eco_swap_hold $at_speed $sdc_dir 5.0]
 eco_swap_report [list {*}$at_speed shift] $sdc_dir
-puts "eco swap: $clock_faster clock buffers and $faster cells one flavour faster, $slower one flavour slower"
+puts "eco swap: $clock_faster clock buffers and $faster cells one flavour faster, $clock_slower clock buffers and $slower cells one flavour slower"
 eco_read_sdc $::env(FLOW_SDC)
 
 global_connect
