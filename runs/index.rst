@@ -456,6 +456,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (router)
      - not read
      - :doc:`closure`
+   * - top 24: top run 21's swap ECO, second ECO without the useful skew (repeaters under +5 ps, hold buffers under 8 ps) routed whole, third ECO with clock flavour swaps, final stage of 69982e5
+     - GDS, whole sign-off run
+     - -14.0 (sign-off)
+     - -0.099
+     - 18
+     - passes (sign-off)
+     - 0
+     - 0 (495 windows)
+     - 4,838.5
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -506,6 +516,9 @@ of commit 887e0d1: the second ECO, now routing the whole top, at 14 threads,
 the third ECO and later stages at 8.
 Top run 23 is the same database through ``make top-final`` of commit
 e3a4d55 at the same thread counts; it was not signed off.
+Top run 24 is the same database through ``make top-final`` of commit
+69982e5 at the same thread counts; its first third ECO (commit 27dd36f) had
+a sign-off run of ``slack`` and ``clocks`` only.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).
