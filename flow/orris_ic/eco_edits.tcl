@@ -154,6 +154,12 @@ eco_upsize_setup {func capture bist jtag} [file dirname $::env(FLOW_SDC)] 5.0 4
 set eco_repeater_span 60
 set eco_repeater_slack 5
 set eco_repeater_cell BUFx6f_ASAP7_75t_SL
+# Long wires from logic gates (eco_repeaters.tcl): top run 24 read the miss
+# arbiter's paths 10 to 18 ps under the slack that this stage had judged, so
+# those wires are cut on paths under 20 ps, 2 um from the gate.
+set eco_gate_buffer_slack 20
+set eco_gate_buffer_cell BUFx12f_ASAP7_75t_SL
+set eco_gate_buffer_reach 2
 # Sign-off judges clock slew at TT (60 ps). On top run 21's extracted wires
 # a register leaf's sink slew at TT was 0.92 times that at SS (74.6 against
 # 80.9 ps on clknet_leaf_43_clk_core_0_centre_out), so leaves are split

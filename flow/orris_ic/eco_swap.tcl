@@ -366,6 +366,100 @@ proc eco_swap_clock_early {sdc target margin shift_most {rounds 2}} {
   return $swapped
 }
 
+# slew: the driver of each pin over the slew limit one flavour faster
+# Top run 24's whole route left one pin over the limit at SS, output724/A
+# (321.4 ps against 320 ps), the output buffer of core_rsp_data[136] fed by an
+# INVx1 (RVT) over a long wire; the swaps above judge setup and hold, not
+# slew. A faster flavour of the same size drives the same wire with a sharper
+# edge and keeps the footprint. The swap is kept only if the pins' summed
+# slew excess falls, and no setup path (beyond the margin), the total negative
+# slack, hold check or capacitance loses.
+proc eco_swap_slew_excess {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set excess {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {![dict exists $excess $pin] || [dict get $excess $pin] < -$slack} {
+        dict set excess $pin [expr {-$slack}]
+      }
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "eco swap: unread slew line: $line"
+    }
+  }
+  if {[dict size $excess] != [sta::max_slew_violation_count]} {
+    error "eco swap: [dict size $excess] slew pins read where the count is [sta::max_slew_violation_count]"
+  }
+  return $excess
+}
+proc eco_swap_slew_sum {excess} {
+  set sum 0.0
+  foreach value [dict values $excess] {
+    set sum [expr {$sum + $value}]
+  }
+  return $sum
+}
+proc eco_swap_slew {sdc margin {rounds 2}} {
+  global block
+  eco_read_sdc $sdc
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set excess [eco_swap_slew_excess]
+    if {![dict size $excess]} break
+    set changed 0
+    foreach pin_name [dict keys $excess] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        puts "eco swap: slew at $pin_name, not a cell pin, is left"
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver [get_cells -of_objects $pin]
+      } else {
+        set driver [eco_swap_driver $pin]
+      }
+      if {$driver eq ""} {
+        puts "eco swap: slew at $pin_name has no driving cell"
+        continue
+      }
+      set name [get_full_name $driver]
+      set odb_inst [eco_odb_inst $block $name]
+      if {$odb_inst eq "NULL" || [[$odb_inst getMaster] isBlock]} continue
+      set master [[$odb_inst getMaster] getName]
+      set faster [eco_flavour_step $master 1]
+      if {$faster eq ""} {
+        puts "eco swap: slew at $pin_name, driver $name ($master) has no faster flavour"
+        continue
+      }
+      set before [eco_swap_slew_excess]
+      set setup_before [sta::worst_slack -max]
+      set tns_before [sta::total_negative_slack -max]
+      set hold_before [sta::worst_slack -min]
+      set capacitance_before [sta::max_capacitance_violation_count]
+      replace_cell $driver $faster
+      set after [eco_swap_slew_excess]
+      if {[eco_swap_slew_sum $after] >= [eco_swap_slew_sum $before] - 0.05 ||
+          [sta::worst_slack -max] < min($setup_before, $margin) - 0.05 ||
+          [sta::total_negative_slack -max] < $tns_before - 0.05 ||
+          [sta::worst_slack -min] < min($hold_before, 0.0) ||
+          [sta::max_capacitance_violation_count] > $capacitance_before} {
+        replace_cell $driver $master
+        continue
+      }
+      incr changed
+      incr swapped
+      puts [format "eco swap: slew at %s, driver %s %s to %s, excess %.1f to %.1f ps over %d to %d pins" \
+        $pin_name $name $master $faster [eco_swap_slew_sum $before] [eco_swap_slew_sum $after] \
+        [dict size $before] [dict size $after]]
+    }
+    if {!$changed} break
+  }
+  puts [format "eco swap: %d drivers one flavour faster for slew, %d slew misses left, setup %.1f ps, hold %.1f ps" \
+    $swapped [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $swapped
+}
+
 # The at-speed modes time clk at 0.943 ns; shift runs it at 10 ns and is only
 # reported. The setup margin is the second ECO's.
 set sdc_dir [file dirname $::env(FLOW_SDC)]
@@ -375,8 +469,9 @@ set clock_faster [eco_swap_clock_late $sdc_dir/func.sdc [expr {595.0 - 8.0}] 5.0
 set clock_slower [eco_swap_clock_early $sdc_dir/func.sdc [expr {595.0 - 8.0}] 5.0 25.0]
 set faster [eco_swap_setup $at_speed $sdc_dir 5.0 4]
 set slower [eco_swap_hold $at_speed $sdc_dir 5.0]
+set slew_faster [eco_swap_slew $sdc_dir/func.sdc 5.0]
 eco_swap_report [list {*}$at_speed shift] $sdc_dir
-puts "eco swap: $clock_faster clock buffers and $faster cells one flavour faster, $clock_slower clock buffers and $slower cells one flavour slower"
+puts "eco swap: $clock_faster clock buffers, $faster cells and $slew_faster slew drivers one flavour faster, $clock_slower clock buffers and $slower cells one flavour slower"
 eco_read_sdc $::env(FLOW_SDC)
 
 global_connect
