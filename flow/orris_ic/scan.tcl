@@ -191,9 +191,19 @@ proc place_response_rows {} {
 set held [place_response_rows]
 
 # global placement, whose result also orders the chains
-# The timing-driven mode diverged here (GPL-0305) while the L2 group was 30 um
-# tall, and has not been tried since.
-global_placement -density $place_density
+# Timing-driven, with the resizer's repairs virtual only (kept at no
+# overflow), so that the netlist stays the scan netlist. Without it top run 25
+# missed setup from l2_miss_ready by 11.0 ps at sign-off: the placer had put
+# the miss arbiter's select logic 40 to 100 um north of its registers, which
+# the L2 group holds in the south end of the spine, and the path failed by
+# 23.7 ps already at placement (top run 20's placement). A placement trial of
+# this setting on top run 20's grid database (4_scan to 5_place at 3 threads)
+# read +36.7 ps at the worst clk endpoint after placement repair, 2.5% less
+# legalized wire, and no miss arbiter endpoint among the worst 400. The
+# timing-driven mode had diverged here (GPL-0305) while the L2 group was 30 um
+# tall; with the resizer's changes kept (the default), it buffered the bank
+# scan joins that the chain check below reads, and grew the cell area by 40%.
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
