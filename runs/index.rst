@@ -466,6 +466,26 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (495 windows)
      - 4,838.5
      - :doc:`closure`
+   * - top 25: top run 21's swap ECO, second ECO with buffers beside the logic gates that drive long wires on paths under 20 ps, routed whole, third ECO with a slew step, final stage of e58e046
+     - GDS, whole sign-off run
+     - -11.0 (sign-off)
+     - -0.061
+     - 13
+     - passes (sign-off)
+     - 0
+     - 0 (495 windows)
+     - 4,842.8
+     - :doc:`closure`
+   * - top 25 placement trial: top run 20's grid database, timing-driven global placement with virtual repairs, 3 threads
+     - detailed placement
+     - -4.0 (``u_bank7/scan_en``, shift budget); clk +36.7
+     - -0.004
+     - 1
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
@@ -519,6 +539,10 @@ e3a4d55 at the same thread counts; it was not signed off.
 Top run 24 is the same database through ``make top-final`` of commit
 69982e5 at the same thread counts; its first third ECO (commit 27dd36f) had
 a sign-off run of ``slack`` and ``clocks`` only.
+Top run 25 is the same database through ``make top-fix`` and ``make
+top-final`` of commit e58e046 at the same thread counts. Its placement trial
+ran the scan, bind and placement stages in a scratch build folder from top
+run 20's grid database; commit 05a07d5 takes its setting into the flow.
 The three top run 18 trials rebuilt the top from the floorplan with one
 change of c953d80 taken back, at 4 threads (the grid pitch) and 3 threads (the
 north pins).

@@ -17,7 +17,7 @@ the inner column, the four lane output queues (orange, green, red, purple) by
 the signal ports on the east edge that faces the spine; fillers and decaps are
 drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
 [doc/layout/orris_ic.png](doc/layout/orris_ic.png). Both are drawn by
-`scripts/layout_picture.py` from the final databases (bank run 20, top run 24).
+`scripts/layout_picture.py` from the final databases (bank run 20, top run 25).
 
 Release 1.0 is tag v1.0 (commit 330865d). Its flow and databases are those of
 commit bdd7f4c, on which one `make signoff`
@@ -42,17 +42,21 @@ from an empty build folder) is signed off: its whole sign-off run ends
 SIGNOFF PASS (setup +4.7 ps at SS, hold +1.8 ps at FF), and its own checks
 (`make layout-bank`, `make ir-bank`, `make gate-shift-bank`, `make
 gate-xcheck-bank`) pass, scan wire at 4.90% and utilization at 54.7%. Top
-run 24 (top run 21's swap-ECO database through `make top-final` of commit
-69982e5, on bank run 20's views: the second ECO without the useful skew,
-with repeaters and hold buffers ahead of a whole new route, and a third ECO
-of threshold swaps that also swaps clock buffers) is routed to GDS with 0
-router violations. Its whole sign-off run passes hold, clock slew and port
-skew, IR, LVS and routing, and leaves setup open (-14.0 ps at SS on 18
-endpoints, the L2 input `l2_miss_ready` into the miss arbiter) and fails
-one slew pin (321.4 ps against 320 ps at an output buffer); the run ends
-SIGNOFF FAIL on that pin, which no pending row named, with 28 checks passing.
-Our own checks on it pass but for flat timing (setup -38.5 ps, hold -0.7 ps);
-the flat clock limits pass for the first time.
+run 25 (top run 21's swap-ECO database through `make top-fix` and `make
+top-final` of commit e58e046, on bank run 20's views: the second ECO with
+repeaters, buffers beside logic gates that drive long wires and hold buffers
+ahead of a whole new route, and a third ECO of threshold swaps that also
+swaps clock buffers and slew drivers) is routed to GDS with 0 router
+violations. Its whole sign-off run passes hold, slew, capacitance, clock slew
+and port skew, IR, DRC, LVS and routing, and leaves setup open (-11.0 ps at
+SS on 13 endpoints, the L2 input `l2_miss_ready` into the miss arbiter); it
+ends SIGNOFF FAIL with 28 checks passing, since the `electrical` check also
+fails on its pending row, under which nothing failed any more (the row is
+now removed). Our own checks on it pass but for flat timing (setup -43.3 ps,
+hold -1.2 ps). The setup miss comes from placement: global placement is
+timing-driven since commit 05a07d5, after a placement trial met the path
+with +36.7 ps to spare at the worst clk endpoint; the top has not yet been
+built and signed off on that commit.
 Records are in [runs/closure.rst](runs/closure.rst). The figures below are release 1.0's
 unless a line names a later run.
 
@@ -76,10 +80,13 @@ the top's own check targets on it. Rows that name top run 22 come from
 commit 887e0d1's `make top-final` on top run 21's swap-ECO database (second
 ECO at 14 threads, later stages at 8), `signoff run signoff/orris_ic.toml -j
 10 --record` on its final database at 887e0d1, and the top's own check
-targets on it. Rows that name top run 24 come from commit 69982e5's `make
-top-final` on top run 21's swap-ECO database (second ECO at 14 threads,
-later stages at 8), `signoff run signoff/orris_ic.toml -j 10 --record` on its
-final database at 69982e5, and the top's own check targets on it.
+targets on it. Rows that name top run 25 come from commit e58e046's `make top-fix` and
+`make top-final` on top run 21's swap-ECO database (second ECO at 14
+threads, later stages at 8), `signoff run
+signoff/orris_ic.toml -j 10 --record` on its final database at e58e046, and
+the top's own check targets on it. The flow at commit 05a07d5 and later
+places the top timing-driven, which no recorded top run has used but the
+placement trial in [runs/closure.rst](runs/closure.rst).
 "Sign-off" figures come from `signoff run --record` at each level
 (`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
 final databases, and "placed" figures from `make top-place`. Timing is at SS
@@ -91,32 +98,32 @@ typical-only arcs, so SRAM paths are estimates.
 | throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 | bench `test=workload` |
 | hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
 | hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
-| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 24, bank run 20) |
+| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 25, bank run 20) |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (894 and 351 at the bank, 1,198 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (bank run 17, top run 17) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
 | bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.7% of the core | sign-off `size`, own check `make layout-bank` (bank run 20) |
-| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 24) |
+| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 25) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
 | bank setup at SS, routed | 0.943 ns in every mode | WNS +4.7 ps (func, capture and bist), shift +377.0 ps; output setup +14.9 ps | sign-off `slack` (bank run 20) |
 | bank hold | every mode at FF and SS | +1.8 ps worst (FF) | sign-off `slack` (bank run 20) |
 | bank slew and clock slew | Liberty and SDC limits | pass; clock pins 51.1 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 20) |
 | bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 20) |
 | bank clock | inside the top's 595 ps and 100 ps | 244.5 ps mean arrival at the port registers at SS, 34.8 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 20) |
-| top setup and hold, routed | 0.943 ns in every mode | setup -14.0 ps at SS in func, capture, bist and jtag (18 of 11,362 endpoints, 98.9 ps in all, `l2_miss_ready` into `u_miss_arbiter.l2_miss_addr` and `l2_miss_id`), passing in shift and at TT and FF; hold passes at every corner in every mode | sign-off `slack` (top run 24) |
-| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew fails on 1 pin at SS in every mode, `output724/A` (the output buffer of `core_rsp_data[136]`, driven by an `INVx1` RVT) at 321.4 ps against 320 ps; capacitance passes; clock slew and port skew pass in every mode at every corner | sign-off `electrical`, `clocks` (top run 24) |
-| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 24) |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 593.8 ps insertion (top registers) and 76.6 ps skew at SS in every mode; 574.7 ps at the bank registers, 557.9 ps at the SRAMs; FF 399.8 ps and 55.9 ps | own check `make clock-report` (top run 24, bank run 20) |
-| setup and hold, flat across both levels | 0.943 ns in every mode | setup -38.5 ps at SS in func, capture, bist and jtag (184 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -0.7 ps at FF in func, bist and jtag (1 endpoint, `l2_fill_valid` into `u_fill_stage.spare_valid`), passing in shift and capture and at SS | own check `make flat-timing` (top run 24, bank run 20) |
-| SLVT share | at most 35% per level | bank 1.4%, top 11.6% of 32,937 cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 24) |
+| top setup and hold, routed | 0.943 ns in every mode | setup -11.0 ps at SS in func, capture, bist and jtag (13 of 11,362 endpoints, 61.5 ps in all, `l2_miss_ready` into `u_miss_arbiter.l2_miss_addr` and `l2_miss_id`), passing in shift and at TT (+79.8 ps) and FF; hold passes at every corner in every mode (+4.3 ps at FF) | sign-off `slack` (top run 25) |
+| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew and capacitance pass in every mode at every corner (worst slew 306.4 ps at SS against 320 ps); clock slew and port skew pass in every mode at every corner | sign-off `electrical`, `clocks` (top run 25) |
+| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 25) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 594.5 ps insertion (top registers) and 77.0 ps skew at SS in every mode; 574.6 ps at the bank registers, 557.8 ps at the SRAMs; FF 398.5 ps and 54.3 ps | own check `make clock-report` (top run 25, bank run 20) |
+| setup and hold, flat across both levels | 0.943 ns in every mode | setup -43.3 ps at SS in func, capture, bist and jtag (185 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -1.2 ps at FF in func, bist and jtag (3 endpoints, worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`), passing in shift and capture and at SS | own check `make flat-timing` (top run 25, bank run 20) |
+| SLVT share | at most 35% per level | bank 1.4%, top 11.7% of 32,951 cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
 | bank IR drop | 1% at 1.25x the heavier load | 0.528% (VDD) and 0.563% (VSS), BIST case 18.7 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 20) |
 | bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 20) |
 | bank power on the workload | recorded | 45.2 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 20) |
-| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.2 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.513% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.7 mW) against 1.6% | own check `make ir-top` (top run 24, bank run 20), sign-off `ir` (top run 24) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 24): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 21 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 24) |
-| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 24) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 24, on bank run 20) |
-| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 24, on bank run 20) |
-| modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 24): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift | sign-off (bank run 20, top run 24) |
+| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.3 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.514% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.8 mW) against 1.6% | own check `make ir-top` (top run 25, bank run 20), sign-off `ir` (top run 25) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 25): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 21 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
+| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 25, on bank run 20) |
+| control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 25, on bank run 20) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 25): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift | sign-off (bank run 20, top run 25) |
 
 ## Documents and RTL
 
@@ -225,17 +232,18 @@ traced.
 
 Every miss of the sign-off command and of our own checks is listed with its
 figure in `signoff/pending`. Figures are from release 1.0's run (bank run 17,
-top run 17, commit bdd7f4c) unless a line names another. Top run 24's whole
-sign-off run passes hold, clock slew, port skew, IR (1.28% on VDD, 1.36% on
-VSS against 1.6%, 388.8 mW), DRC, LVS and routing, which release 1.0 missed.
+top run 17, commit bdd7f4c) unless a line names another. Top run 25's whole
+sign-off run passes hold, slew, clock slew, port skew, IR (1.28% on VDD, 1.36%
+on VSS against 1.6%, 388.8 mW), DRC, LVS and routing, which release 1.0
+missed.
 The main ones:
 
-- Top setup (top run 24): -14.0 ps at SS in func, capture, bist and jtag on 18 endpoints, the L2 input `l2_miss_ready` into the miss arbiter's `l2_miss_addr` and `l2_miss_id` registers. The path's last gate, an `OA33x2`, drives a long wire to registers that are SLVT already; their leaf is clocked near the flat insertion limit (593.8 ps against 595 ps in the flow's timing), so neither a flavour swap nor a later clock mends it. A repeater on that wire needs the second ECO's whole route again and was not tried. The useful skew of top runs 21 to 23, which met this path, broke port skew (61.6 ps against 47.15 ps, top run 22) and the flat clock limits, and is removed.
-- Top slew (top run 24): one pin, `output724/A`, 321.4 ps against 320 ps at SS, an output buffer fed by an `INVx1` (RVT) on a long wire; it came with the second ECO's new route, and the third ECO's swaps judge setup, not slew.
+- Top setup (top run 25): -11.0 ps at SS in func, capture, bist and jtag on 13 endpoints, the L2 input `l2_miss_ready` into the miss arbiter's `l2_miss_addr` and `l2_miss_id` registers. Its cause is placement: the select logic that `l2_miss_ready` drives lies 40 to 100 um north of those registers, which the L2 group holds in the south end of the spine, so the path crosses that span twice, and top run 20's placement report already had it at -23.7 ps. Three ECO attempts did not close it: useful skew (top runs 21 to 23, which broke port skew at 61.6 ps against 47.15 ps and the flat clock limits), a slower clock leaf within the flat insertion limit (top run 24, -14.0 ps) and buffers beside the miss arbiter's `OA33x2` gates (top run 25, -11.0 ps). Global placement is timing-driven since commit 05a07d5; its placement trial read +36.7 ps at the worst clk endpoint and no miss arbiter endpoint among the worst 400, but no top run has been routed and signed off on it.
+- Top slew passes since top run 25 (top run 24: `output724/A` at 321.4 ps against 320 ps); the third ECO now swaps a slew miss's driver one flavour faster, which mended that pin on top run 24's database.
 - Top hold passes at every corner since top run 24 (the second ECO's buffers at an 8 ps margin ahead of the whole route); top run 22's miss at the fill stage's spare registers and top run 23's at the skewed registers' scan inputs no longer appear.
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
-- The second ECO now routes the whole top again (0 violations in top runs 22 and 24, 3,096 s and 3,839 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
-- Flat timing across both levels (top run 24, bank run 20): setup -38.5 ps at SS on 184 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[230]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 22: -46.7 ps); the gap has not been traced (`make flat-timing`). Read from the reports only: inside the bank that input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -0.7 ps at FF on 1 endpoint (`l2_fill_valid` into `u_fill_stage.spare_valid`), which the top's sign-off passes. The flat clock limits pass since top run 24 (`make clock-report`: 593.8 ps and 76.6 ps at SS), after the third ECO's clock buffer swaps and without the useful skew; the 593.8 ps leaves 1.2 ps to the limit.
+- The second ECO now routes the whole top again (0 violations in top runs 22, 24 and 25, 3,096 s, 3,839 s and 3,049 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
+- Flat timing across both levels (top run 25, bank run 20): setup -43.3 ps at SS on 185 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 24: -38.5 ps); the gap has not been traced (`make flat-timing`). Read from the reports only: inside the bank that input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -1.2 ps at FF on 3 endpoints (worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`, then `l2_fill_valid` into `u_fill_stage.spare_valid`), which the top's sign-off passes. The flat clock limits pass since top run 24 (`make clock-report` on top run 25: 594.5 ps and 77.0 ps at SS), after the third ECO's clock buffer swaps and without the useful skew; the 594.5 ps leaves 0.5 ps to the limit.
 - Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. Top run 21 is built on its views. The bank's second ECO holds its own copy of the sizing pass that the top's second ECO takes from `flow/common/eco_upsize.tcl`; the bank is to use the shared file at its next rebuild, since any edit of its ECO script reruns that stage and every later one at both levels.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
