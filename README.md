@@ -247,7 +247,7 @@ The main ones:
 - Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. Top run 21 is built on its views. The bank's second ECO holds its own copy of the sizing pass that the top's second ECO takes from `flow/common/eco_upsize.tcl`; the bank is to use the shared file at its next rebuild, since any edit of its ECO script reruns that stage and every later one at both levels.
 - The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
-- CI (`.ci/run` on a clean clone with an empty home) passed on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
+- CI (`.ci/run` on a clean clone with an empty home) passed on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
