@@ -145,6 +145,7 @@ module orris_ic_bank
   logic [7:0]                        inject_request_bit_b;
   logic                              inject_request_two;
   logic                              config_applied;
+  logic                              config_parity_error;
 
   // Scrubber and injection
   logic                              scrub_due;
@@ -394,6 +395,7 @@ module orris_ic_bank
     .rst_n    (rst_n_q),
     .way_mask (way_mask),
     .domain   (alloc_domain),
+    .set      (alloc_line[SET_WIDTH-1:0]),
     .advance  (alloc_load & alloc_miss),
     .victim   (victim),
     .has_way  (has_way)
@@ -447,6 +449,7 @@ module orris_ic_bank
     .fill_error        (fill_error),
     .config_applied    (config_applied),
     .fill_free         (fill_free),
+    .row0_parity_error (config_parity_error),
     .mshr_wait_fill    (mshr_wait_fill),
     .mshr_line         (mshr_line),
     .mshr_row          (mshr_row),
@@ -483,6 +486,8 @@ module orris_ic_bank
     .fill_config          (fill_config),
     .fill_code            (fill_data[CFG_CODE_WIDTH-1:0]),
     .fill_value           (fill_data[39:8]),
+    .fill_error           (fill_error),
+    .parity_error         (config_parity_error),
     .way_mask             (way_mask),
     .table_write          (table_write),
     .table_value          (table_value),

@@ -20,6 +20,7 @@ module orris_ic_tb;
   localparam int INJECT_LEAD = 16;
   localparam int FILL_WAIT_LIMIT = 100;
   localparam int WINDOW_CYCLES = 2048;
+  localparam int STREAM_WINDOW_CYCLES = 20000;
   localparam int NEIGHBOUR_INTERVAL = 2;
   localparam int NEIGHBOUR_HOLD_INTERVAL = 1000;
   localparam int NEIGHBOUR_GAP_LIMIT = 4 * NEIGHBOUR_INTERVAL * 16;
@@ -761,8 +762,23 @@ module orris_ic_tb;
 
   // Runs
 
+  // Pair p streams its list in order in domain p, until every pair has sent its list twice
+  task automatic warm_up_streams();
+    for (int p = 0; p < PAIRS; p++) begin
+      stream_domain[p] = p;
+      stream_index[p] = 0;
+      stream_mode[p] = STREAM_IN_ORDER;
+    end
+    while (stream_index[0] < 2 * stream_list[0].size() || stream_index[1] < 2 * stream_list[1].size() ||
+           stream_index[2] < 2 * stream_list[2].size() || stream_index[3] < 2 * stream_list[3].size()) begin
+      step_cycles(1);
+    end
+    step_cycles(32);
+  endtask
+
   // Sustained hits from all pairs and domains
   task automatic test_workload();
+    logic [39:0] base;
     longint window_start;
     longint responses_start;
     int misses_start;
@@ -770,16 +786,8 @@ module orris_ic_tb;
     power_on();
     for (int p = 0; p < PAIRS; p++) begin
       stream_list[p] = workload_list(p, 26'h100);
-      stream_domain[p] = p;
-      stream_index[p] = 0;
-      stream_mode[p] = STREAM_IN_ORDER;
     end
-
-    // Warm up over two passes, then measure
-    while (stream_index[0] < 256 || stream_index[1] < 256 || stream_index[2] < 256 || stream_index[3] < 256) begin
-      step_cycles(1);
-    end
-    step_cycles(32);
+    warm_up_streams();
     window_start = cycle;
     loaded_start = cycle;
     responses_start = response_total;
@@ -805,6 +813,35 @@ module orris_ic_tb;
     end
     if (loaded_count < 4000) begin
       fail($sformatf("only %0d hits measured under load", loaded_count));
+    end
+
+    // Four sequential streams on the reset configuration, as in the specification's Throughput section.
+    // Pair p fetches in domain p a 4 KB stream (128 words, 64 lines) from B_p + p x 8 KB, with B_p a
+    // random multiple of 64 KB, starting 4p words in. Streams 0 and 2 then share sets 0 to 7 of every
+    // bank and streams 1 and 3 sets 16 to 23, two lines to a set of four ways. Warm up until every word
+    // has been fetched twice, then measure.
+    for (int p = 0; p < PAIRS; p++) begin
+      base = 40'(choice.next());
+      base[15:0] = '0;
+      base = base + 40'(p * 8192);
+      stream_list[p].delete();
+      for (int k = 0; k < 128; k++) begin
+        stream_list[p].push_back(base + 40'(32 * ((4 * p + k) % 128)));
+      end
+    end
+    warm_up_streams();
+    window_start = cycle;
+    responses_start = response_total;
+    misses_start = l2.misses;
+    step_cycles(STREAM_WINDOW_CYCLES);
+    rate = real'(response_total - responses_start) / real'(cycle - window_start);
+    stop_streams();
+    wait_quiet(2000, "stream drain");
+    $display("FIGURE stream_fetches_per_cycle %0.3f", rate);
+    $display("FIGURE stream_window_misses %0d", l2.misses - misses_start);
+    if (rate < FETCH_RATE_LIMIT) begin
+      fail($sformatf("four sequential streams: fetches_per_cycle %0.3f below %0.1f, %0d misses in %0d cycles",
+                     rate, FETCH_RATE_LIMIT, l2.misses - misses_start, STREAM_WINDOW_CYCLES));
     end
   endtask
 
@@ -1767,8 +1804,68 @@ module orris_ic_tb;
     logic [39:0] once[$];
     logic [39:0] pool[$];
     logic [39:0] victim_lines[$];
+    logic [39:0] set_x[$];
+    logic [39:0] set_y[$];
+    logic [39:0] single[$];
     int misses_before;
     power_on();
+
+    // Lines that fit in their set stay. In bank 5, sets 0 to 3 get two lines each, X from pair 0 in
+    // domain 0 and Y from pair 2 in domain 2, each fetch after the previous response: eight misses in
+    // the first round and none in the four after it. Then the same with fresh lines and Y in domain 0.
+    send_config(0, scrub_packet(1'b1, 16'd0));
+    for (int variant = 0; variant < 2; variant++) begin
+      set_x.delete();
+      set_y.delete();
+      for (int s = 0; s < 4; s++) begin
+        set_x.push_back(fresh_address(5, s, 1'b0));
+        set_y.push_back(fresh_address(5, s, 1'b0));
+      end
+      for (int round = 0; round < 5; round++) begin
+        misses_before = l2.misses;
+        foreach (set_x[s]) begin
+          single.delete();
+          single.push_back(set_x[s]);
+          fetch_all(0, single, 0);
+        end
+        foreach (set_y[s]) begin
+          single.delete();
+          single.push_back(set_y[s]);
+          fetch_all(2, single, (variant == 0) ? 2 : 0);
+        end
+        expect_misses(misses_before, (round == 0) ? 8 : 0,
+                      $sformatf("two lines in each of four sets, Y in domain %0d, round %0d", (variant == 0) ? 2 : 0,
+                                round + 1));
+      end
+    end
+    send_config(0, scrub_packet(1'b1, 16'd1));
+
+    // Packets with l2_fill_error set or with a parity error are discarded whole, and they still return
+    // the fill credit. Empty masks for every domain in every bank, sent bad, leave the masks full, so a
+    // line misses once and then hits. Injections sent bad into every way of that line's set change
+    // nothing, so the next hit has no ECC report.
+    for (int kind = 0; kind < 2; kind++) begin
+      l2.queue_bad_config(3'd0, way_mask_packet(1'b1, 8'h00, 8'h00, 8'h00, 8'h00), kind == 0, (kind == 0) ? -1 : 0);
+      wait_fill_port_idle(2000);
+      step_cycles(150);
+      single.delete();
+      single.push_back(fetch_address(26'h3e0 + 26'(kind), 6, 2 + kind, 1'b0));
+      misses_before = l2.misses;
+      fetch_all(1, single, 0);
+      fetch_all(1, single, 0);
+      expect_misses(misses_before, 1, (kind == 0) ? "way masks sent with l2_fill_error"
+                                                  : "way masks sent with a parity error in byte 0");
+      for (int w = 0; w < 4; w++) begin
+        l2.queue_bad_config(3'(2 + kind), inject_packet(INJECT_DATA, w, 6, 1'b0, 3, 0, 1'b0), kind == 1,
+                            (kind == 1) ? -1 : 2 + 9 * w);
+      end
+      wait_fill_port_idle(2000);
+      step_cycles(150);
+      misses_before = l2.misses;
+      fetch_all(1, single, 0);
+      expect_misses(misses_before, 0, (kind == 0) ? "hit after injections with a parity error"
+                                                  : "hit after injections sent with l2_fill_error");
+    end
 
     // Domain 3 gets no way at all, so its lines miss every time on every lane of every bank. The same
     // lines then stay after one miss in domain 1 or 2, which have ways.

@@ -180,6 +180,16 @@ package orris_ic_tb_pkg;
       queued.push_back(beat);
     endfunction
 
+    // A packet that the cache must discard: l2_fill_error set, or one parity bit inverted
+    // (spoiled_byte 0 to 31; -1 keeps the parity right)
+    function void queue_bad_config(logic [2:0] bank, logic [255:0] data, bit error, int spoiled_byte);
+      queue_config(bank, data);
+      queued[$].error = error;
+      if (spoiled_byte >= 0) begin
+        queued[$].parity[spoiled_byte] = !queued[$].parity[spoiled_byte];
+      end
+    endfunction
+
     // A fill for an id that has no miss outstanding
     function void queue_stray(logic [4:0] id);
       orris_ic_tb_beat beat;

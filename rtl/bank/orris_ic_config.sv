@@ -1,4 +1,7 @@
-// Configuration registers, written by configuration packets on the fill port
+// Configuration registers, written by configuration packets on the fill port. A packet
+// that came with fill_error set or with a parity error in any byte (row 0 of the fill
+// unit holds it and checks its parity) writes no register and starts no injection; it
+// still returns the fill credit through applied.
 
 module orris_ic_config
   import orris_ic_pkg::*;
@@ -11,6 +14,8 @@ module orris_ic_config
   input  logic                            fill_config,
   input  logic [CFG_CODE_WIDTH-1:0]       fill_code,
   input  logic [31:0]                     fill_value,
+  input  logic                            fill_error,
+  input  logic                            parity_error,
 
   output logic [DOMAINS*WAYS-1:0]         way_mask,
   output logic                            table_write,
@@ -29,6 +34,8 @@ module orris_ic_config
 );
 
   logic                      packet;
+  logic                      packet_error;
+  logic                      accept;
   logic [CFG_CODE_WIDTH-1:0] code;
   logic [31:0]               value;
 
@@ -46,14 +53,17 @@ module orris_ic_config
   always_ff @(posedge clk) begin
     code <= fill_code;
     value <= fill_value;
+    packet_error <= fill_error;
   end
+
+  assign accept = packet & ~packet_error & ~parity_error;
 
   // Registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       way_mask <= '1;
       scrub_interval <= SCRUB_INTERVAL_RESET;
-    end else if (packet) begin
+    end else if (accept) begin
       if (code == CFG_WAY_MASK) begin
         for (int domain = 0; domain < DOMAINS; domain++) begin
           way_mask[domain*WAYS +: WAYS] <= value[8*domain +: WAYS];
@@ -66,12 +76,12 @@ module orris_ic_config
   end
 
   assign applied = packet;
-  assign table_write = packet & (code == CFG_SLOT_TABLE);
+  assign table_write = accept & (code == CFG_SLOT_TABLE);
   assign table_value = value;
-  assign scrub_interval_write = packet & (code == CFG_SCRUB_INTERVAL);
+  assign scrub_interval_write = accept & (code == CFG_SCRUB_INTERVAL);
 
   // Injection request fields
-  assign inject_request = packet & (code == CFG_INJECT);
+  assign inject_request = accept & (code == CFG_INJECT);
   assign inject_kind = value[1:0];
   assign inject_way = value[4:2];
   assign inject_set = value[9:5];

@@ -3,6 +3,9 @@
 // the error flag set if the L2 or the parity said so. A clean fill of a domain that
 // may allocate is then written in three slot operations (victim tag invalid with
 // row 0, row 1, tag valid), and a fill for a lane without a waiting MSHR is dropped.
+// A configuration packet is taken into row 0 too, which is free then because the
+// packet needs the fill credit, and row 0's parity check tells the configuration
+// registers in the next cycle whether the packet is whole.
 
 module orris_ic_fill_unit
   import orris_ic_pkg::*;
@@ -22,6 +25,7 @@ module orris_ic_fill_unit
   input  logic                        fill_error,
   input  logic                        config_applied,
   output logic                        fill_free,
+  output logic                        row0_parity_error,
 
   input  logic [LANES-1:0]            mshr_wait_fill,
   input  logic [LANES*LINE_WIDTH-1:0] mshr_line,
@@ -89,7 +93,7 @@ module orris_ic_fill_unit
 
     orris_ic_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fill_valid & ~fill_config & (fill_beat == 1'(beat))),
+      .enable      (fill_valid & (fill_config ? (beat == 0) : (fill_beat == 1'(beat)))),
       .test_enable (test_mode),
       .gated_clk   (row_clk)
     );
@@ -117,7 +121,8 @@ module orris_ic_fill_unit
   assign matched = mshr_wait_fill[lane];
   assign line = mshr_line[lane*LINE_WIDTH +: LINE_WIDTH];
   assign requested_row = mshr_row[lane];
-  assign bad = (|beat_error) | (computed_parity[0] != row_parity[0]) | (computed_parity[1] != row_parity[1]);
+  assign row0_parity_error = computed_parity[0] != row_parity[0];
+  assign bad = (|beat_error) | row0_parity_error | (computed_parity[1] != row_parity[1]);
 
   orris_ic_ecc_tag_encode u_tag_encode (
     .data  ({1'b1, line[LINE_WIDTH-1 -: TAG_WIDTH]}),
