@@ -184,8 +184,8 @@ latency and its limits are defined in the specification, under Hit latency.
 ``sm_ecc_corrected[b]`` and ``sm_ecc_uncorrected[b]`` are one-cycle pulses, at
 most one of each per bank per cycle, a few cycles after the event. Several
 events in one cycle in one bank give one pulse, so a testbench should count
-pulses as a lower bound and not time them. They are masked while a bank runs
-BIST.
+pulses as a lower bound and not time them. They are masked from the end of a
+bank's BIST drain to the end of its run.
 
 L2 ports
 ========
@@ -263,10 +263,10 @@ register codes are ignored.
      - no request
 
 The row field of a tag injection is ignored. An injection is rejected when the
-kind is 3, the way is ``WAYS`` or more, or a bit index is beyond the SRAM word
-of its kind (46 bits for tags, 256 for data, 21 for checks). Bits that are
-never read (tag bits 34 to 45, check bits 18 to 20) can be flipped, and the
-injection then ends as done with no visible effect.
+kind is 3, the way is ``WAYS`` or more, or a bit index is beyond the code word
+of its kind (34 bits for tags, 256 for data, 18 for checks). The second index
+is checked only when [35] is set. A second index equal to the first flips that
+bit once.
 
 Injection status
 ----------------
@@ -317,10 +317,11 @@ correct outcomes. Requests accepted later see the new one.
        wait spans the switch.
    * - ``SCRUB_INTERVAL``
      - a step already read finishes its write-back. Every write restarts
-       the count of rotations, so the next step comes exactly the new number
-       of rotations after the last write is applied, and 0 starts no new
-       step. Software that writes the register more often than its own
-       interval therefore holds the scrubber off.
+       the count at the first slot 0 after it is applied, and the next step
+       comes exactly the new number of rotations after that slot 0. A step
+       already due at that slot 0 still runs, and 0 starts no new step.
+       Software that writes the register more often than its own interval
+       therefore holds the scrubber off.
    * - ``INJECT``
      - the status becomes busy (or a rejection code) when the packet is
        applied, the read happens in the next slot 0 and the write-back in the
@@ -420,12 +421,14 @@ In the cycles below, edge 1 is the first rising edge of ``clk`` at which
 After ``rst_n`` rises, ``core_req_ready`` (all four bits) and
 ``l2_fill_ready`` go high at edge 40, once the reset has passed the
 synchronizer and every bank has swept its tags, so a request can first be
-accepted at edge 41. A request presented earlier simply waits.
-``l2_miss_valid`` stays low until a miss is sent. The count holds in every
-reset, since the sweep takes a fixed 32 cycles.
+accepted at edge 41. A BIST start taken after the release, during the tag
+sweep included, runs, and the ports then open when the run ends. Within a few
+cycles of the release either outcome can occur. A request presented earlier
+simply waits. ``l2_miss_valid`` stays low until a miss is sent. Without a BIST
+start the count holds in every reset, since the sweep takes a fixed 32 cycles.
 
 When ``rst_n`` falls, the ports close at edge 4. A testbench must not count on
-a transfer at edges 1 to 3, and whatever is accepted there is lost with
+a transfer at edges 1 to 4, and whatever is accepted there is lost with
 everything else in flight. A miss that is being presented is withdrawn
 without ``l2_miss_ready``.
 
@@ -446,6 +449,9 @@ While the ``clk`` domain is in reset, the outputs are:
    * - ``core_rsp_data``, ``core_rsp_parity``, ``l2_miss_addr``,
        ``l2_miss_id``
      - not reset, free while their valid is low
+
+The comparator runs from edge 4 after the release, so a mismatch during the
+tag sweep is reported.
 
 ``tdo`` is 0 while ``trst_n`` is low, and ``trst_n`` has no effect on the
 outputs of the ``clk`` domain.
@@ -616,7 +622,10 @@ indexed by lane, and lane equals pair.
 The top sends a lane request only while it holds a credit and its
 registered copy of ``lane_req_ready`` is high. That copy lags by one cycle,
 so a bank takes and serves a request that arrives in the cycle after ready
-falls. The credits guarantee room for it.
+falls. The credits guarantee room for it. In a reset this does not hold.
+From the cycle after ``rst_n`` falls until ``lane_req_ready`` rises again, the
+top sends the bank no request, take, ``miss_take`` or fill beat, and a bank
+tested alone must get none either.
 
 The top takes a response only when its queued counter shows one, so a take
 never finds an empty queue. The top masks ``lane_rsp_*`` with
@@ -628,7 +637,9 @@ copy of ``miss_valid``, which shows the new state one cycle later again, so
 it leaves that bank out of the pick in the cycle with ``miss_take`` high and
 in the cycle after. The bank must keep ``miss_line`` and ``miss_lane``
 steady while ``miss_valid`` is high, because the top reads them directly in
-the cycle of the grant.
+the cycle of the grant. Takes for one bank are at least three cycles apart,
+and beat 0 of the fill can reach the bank from the second cycle after the
+take.
 
 The top holds one fill credit per bank (reset 1). A beat is sent to a bank
 only while that bank's credit is available, and the credit is spent with the
@@ -690,8 +701,8 @@ effect of every write in an earlier slot and nothing of a later one.
        requests per pair can still be accepted into the skid. They wait for
        the end of the run and are then answered, as misses since every line
        is invalid. An injection in progress ends as done or cancelled before
-       the March starts, and the order is free. ECC pulses are masked during
-       the run.
+       the March starts, and the order is free. ECC pulses are masked from
+       the end of a bank's BIST drain to the end of its run.
    * - ``INJECT`` during a BIST run
      - rejected with status 5.
    * - configuration packet during a BIST run

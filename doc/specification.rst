@@ -195,7 +195,8 @@ Bank
      - two-beat fill buffer, parity check, SEC-DED encoding, the slot writes
        of a fill
    * - replacement
-     - way mask per domain and a round-robin victim pointer per domain
+     - way mask per domain and a round-robin victim pointer per set (32 of
+       2 bits)
    * - scrubber
      - one read and correct step per ``SCRUB_INTERVAL`` rotations in slot 0
    * - error injection
@@ -266,11 +267,16 @@ Replacement and the slot table
 ------------------------------
 
 Each domain has a way mask. The mask limits where the domain's misses are
-allocated, and a lookup hits in any valid way whatever its domain. The victim
-is chosen round-robin among the mask's ways when the miss is allocated (cycle
-5, or cycle 7 for a conversion, in which case the victim is the bad way). A
-domain with an empty mask never allocates, and its misses are answered from
-the fill buffer.
+allocated, and a lookup hits in any valid way whatever its domain. Each set
+has a 2-bit round-robin pointer to its last victim, shared by all domains. A
+miss takes the first way of its domain's mask after the set's last victim,
+and that way becomes the set's last victim. The victim is chosen when the miss
+is allocated (cycle 5, or cycle 7 for a conversion, in which case the victim
+is the bad way, whatever the requester's mask). A conversion does not move
+the pointer. The pointers reset to the last way, and a set's first miss
+therefore takes the lowest way of the mask. Apart from conversions, a domain
+with an empty mask never allocates, and its misses are answered from the fill
+buffer.
 
 The slot table has 16 slots and advances one slot per cycle. Slot 0 belongs to
 the scrubber and slots 5, 10 and 15 to the fill unit. These four are fixed.
@@ -332,8 +338,8 @@ on ``ecc_corrected``, without writing anything back. An uncorrectable tag word
 never hits. Uncorrectable data in the hit row turns the lookup into a miss
 with the bad way as victim, so the line is fetched again from the L2. Both are
 reported on ``ecc_uncorrected``. If the refetched line is not written (a bad
-fill, or an empty mask), the bad line stays valid until the scrubber reaches
-it, and every lookup of it is converted again.
+fill), the bad line stays valid until the scrubber reaches it, and every
+lookup of it is converted again.
 
 Scrubber
 --------
@@ -569,7 +575,10 @@ The cache must sustain 3.5 fetches per cycle with all domains active. Each
 pair can send at most one request per cycle, so the ceiling is 4. Each bank
 can start one lookup per cycle, and the slot table gives every slot to a lane
 whenever the scrubber and the fill unit have nothing to do. Four sequential
-streams load each bank with 4 / 8 = 0.5 lookups per cycle on average.
+streams load each bank with 4 / 8 = 0.5 lookups per cycle on average. With
+the reset masks, the lines of up to four streams that share a set take
+different ways and do not evict each other, because the set's pointer moves
+each allocation on to the next way.
 
 The credits decide the rest. A credit is spent in cycle 1 and comes back with
 the take in cycle 8, so it can be spent again 8 cycles after it was last
