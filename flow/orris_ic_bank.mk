@@ -67,7 +67,7 @@ $(eval $(call bank_stamp,7_cts,$(BANK_LATE) flow/common/cts.tcl flow/common/cts_
 $(eval $(call bank_stamp,8_grt,$(BANK_LATE) flow/common/global_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_route,$(BANK_LATE) flow/common/detail_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_eco,$(BANK_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
-$(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl $(BANK_ECO_EDITS),$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl flow/common/eco_upsize.tcl $(BANK_ECO_EDITS),$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final,$(BANK_LATE) flow/common/final.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final_gds,flow/common/gds.mk,$(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,views_place,$(BANK_COMMON) flow/common/views.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
@@ -129,9 +129,8 @@ $(BANK_BUILD)/9_route.odb: $(BANK_BUILD)/9_route.hash $(BANK_BUILD)/8_grt.odb
 $(BANK_BUILD)/10_final.odb: $(BANK_BUILD)/10_final.hash $(BANK_BUILD)/9_fix.odb
 	$(call bank_run,10_final,flow/common/final.tcl,FLOW_PREVIOUS=9_fix FLOW_STAGE=10_final FLOW_VT="$(BANK_ECO_VT)")
 
-# The ECO repairs timing against extracted parasitics and routes again. Its first
-# run left setup worse than the routed database it started from (run record "Bank
-# clock tree and routing"), so the final stage does not take it yet.
+# The first ECO swaps threshold flavours against the extracted parasitics of the
+# routed database. The second ECO and the final stage follow it.
 $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.hash $(BANK_BUILD)/9_route.odb
 	$(call bank_run,9_eco_extract,flow/common/extract.tcl,FLOW_PREVIOUS=9_route FLOW_STAGE=9_eco FLOW_VT="$(BANK_ECO_VT)")
 	$(call bank_run,9_eco,flow/common/eco.tcl,FLOW_PREVIOUS=9_route FLOW_STAGE=9_eco FLOW_VT="$(BANK_ECO_VT)")

@@ -6,10 +6,6 @@
 # eco_route.tcl then legalises the resized cells with every other cell locked
 # and routes their nets again.
 #
-# The bank's eco_edits.tcl still holds its own copy of this pass, with which
-# bank run 20 was built; it is to source this file once the bank's second ECO
-# runs again, since any edit of it reruns that stage and every stage after it.
-#
 # The caller sets eco_case_ports (ports that a sign-off mode may hold by case
 # analysis) and eco_case_cells (cells whose outputs a mode may hold likewise)
 # before eco_upsize_setup.
