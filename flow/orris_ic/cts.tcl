@@ -197,7 +197,24 @@ dict for {band iterms} $bands {
   puts "cts: band $band holds [llength $iterms] top registers"
 }
 source [file join [file dirname [info script]] lockups.tcl]
-set tck_net [[$block findBTerm tck] getNet]
+
+# tck input buffer
+# tck enters on the west edge and crosses a channel without rows. With the
+# tree's root at the centre of its registers, the port's wire fed the root
+# buffer at 341.2 ps of slew at SS against 320 ps (top run 26), so a buffer at
+# the spine's west edge, level with the port, takes the wire there.
+set tck_port [$block findBTerm tck]
+set tck_port_net [$tck_port getNet]
+set tck_loads [$tck_port_net getITerms]
+set spine_west [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+lassign [centre_of $tck_port] tck_x tck_y
+set tck_net [add_buffer tck_input $clock_root_buffer [expr {$spine_west / double($dbu) + 1.0}] $tck_y $tck_port_net]
+foreach iterm $tck_loads {
+  $iterm disconnect
+  $iterm connect $tck_net
+}
+puts [format "cts: tck input buffer at %.1f %.1f um for %d loads" [expr {$spine_west / double($dbu) + 1.0}] $tck_y \
+  [llength $tck_loads]]
 set_cts_config -wire_unit 20 -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 clock_tree_synthesis -clk_nets [concat $core_nets [list [$tck_net getName]]] \
