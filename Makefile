@@ -94,7 +94,8 @@ ir-top: top-final ir-bank
 	IR_ODB=$(TOP_BUILD)/9_final.odb IR_ACTIVITY=$(SIGNOFF_OUT)/orris_ic/activity/activity.tcl \
 	  openroad -no_init -exit -threads 2 scripts/ir_drop.tcl
 
-# chain and BIST descriptions for the test floor, committed in doc/test/
+# Chain and BIST descriptions for the test floor, committed in doc/test/. The
+# top's are written from the bank's, so the bank goes first.
 test-descriptions: bank-final top-final
 	openroad -python -exit scripts/test_description.py $(BANK_BUILD)/10_final.odb doc/test
 	openroad -python -exit scripts/test_description.py $(TOP_BUILD)/9_final.odb doc/test --bank-description doc/test
@@ -108,13 +109,16 @@ checks:
 	@! grep -q '^FAIL' $(CHECKS_OUT)/summary.txt
 
 # Sign-off: both levels from this checkout to GDS, the command at each level, bank
-# first since the top's levels check reads the bank's run, then our own checks
-# and the hand-off views.
+# first since the top's levels check reads the bank's run, then the test-floor
+# descriptions, our own checks and the hand-off views.
+# The descriptions are written before the checks, because the scan shift checks
+# compare them with the final netlists.
 # A failing level does not stop the rest, and the target fails at the end.
 signoff: bank-final top-final
 	@status=0; \
 	signoff run signoff/orris_ic_bank.toml --record || status=1; \
 	signoff run signoff/orris_ic.toml --record || status=1; \
+	$(MAKE) --no-print-directory test-descriptions || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

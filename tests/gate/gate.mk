@@ -1,14 +1,17 @@
 # Gate-level simulation of the netlists, included by the top Makefile and run from the repository root
 #
-# The netlists default to the final ones. gate-netlists writes netlists of the
-# placed databases, which the checks take in their place, for example
-#   make gate-shift-bank GATE_BANK_NETLIST=build/gatesim/netlists/orris_ic_bank.v
+# The netlists default to the final ones, and the scan descriptions to those in
+# doc/test/. gate-netlists writes netlists and descriptions of the placed
+# databases, which the checks take in their place, for example
+#   make gate-shift-bank GATE_BANK_NETLIST=build/gatesim/netlists/orris_ic_bank.v \
+#     GATE_DESCRIPTION=build/gatesim/netlists
 
 GATE_BUILD := build/gatesim
 GATE_BANK_NETLIST ?= build/orris_ic_bank/10_final.v
 GATE_TOP_NETLIST ?= build/orris_ic/9_final.v
 GATE_BANK_ODB ?= build/orris_ic_bank/6_place.odb
 GATE_TOP_ODB ?= build/orris_ic/5_place.odb
+GATE_DESCRIPTION ?= doc/test
 GATE_JOBS ?= 3
 GATE_BIST_LIMIT := 20000
 
@@ -28,8 +31,9 @@ endef
 
 # $(1) check, $(2) folder, $(3) top module, $(4) netlists
 define gate_trace
-	@python3 tests/gate/scan_chains.py $(3) $(2)/chains.txt $(2)/chain_order.txt $(4) > $(2)/trace.log; \
-	status=$$?; cat $(2)/trace.log; [ $$status -eq 0 ] || { echo "$(1): FAIL, chains not traced"; exit 1; }
+	@python3 tests/gate/scan_chains.py $(3) $(2)/chains.txt $(2)/traced_cells.csv $(GATE_DESCRIPTION) $(4) \
+	  > $(2)/trace.log 2>&1; status=$$?; cat $(2)/trace.log; \
+	[ $$status -eq 0 ] || { echo "$(1): FAIL, chains not traced or not as described in $(GATE_DESCRIPTION)"; exit 1; }
 endef
 
 # $(1) check, $(2) folder, $(3) top module, $(4) sources and options
@@ -69,15 +73,20 @@ endef
 
 gate: gate-shift-bank gate-shift-top gate-bist gate-xcheck
 
-# netlists of the placed databases, without the physical-only cells
+# netlists of the placed databases, without the physical-only cells, and their
+# scan descriptions, the top's after the bank's
 gate-netlists:
 	@mkdir -p $(GATE_BUILD)/netlists
 	GATE_ODB=$(GATE_BANK_ODB) GATE_NETLIST=$(GATE_BUILD)/netlists/orris_ic_bank.v \
 	  openroad -no_init -exit tests/gate/write_netlist.tcl > $(GATE_BUILD)/netlists/orris_ic_bank.log 2>&1
+	openroad -python -exit scripts/test_description.py $(GATE_BANK_ODB) $(GATE_BUILD)/netlists \
+	  > $(GATE_BUILD)/netlists/orris_ic_bank_description.log 2>&1
 	GATE_ODB=$(GATE_TOP_ODB) GATE_NETLIST=$(GATE_BUILD)/netlists/orris_ic.v \
 	  openroad -no_init -exit tests/gate/write_netlist.tcl > $(GATE_BUILD)/netlists/orris_ic.log 2>&1
+	openroad -python -exit scripts/test_description.py $(GATE_TOP_ODB) $(GATE_BUILD)/netlists \
+	  > $(GATE_BUILD)/netlists/orris_ic_description.log 2>&1
 
-# scan shift through every chain, against the chains traced in the netlist
+# scan shift through every chain, against the description once the traced chains match it
 gate-shift-bank:
 	$(call gate_cells,$@,$(GATE_BUILD)/shift_bank,$(GATE_BANK_NETLIST))
 	$(call gate_trace,$@,$(GATE_BUILD)/shift_bank,orris_ic_bank,$(GATE_BANK_NETLIST))

@@ -102,7 +102,7 @@ module orris_ic_scan_tb;
   );
 `endif
 
-  // Expected chains, as traced from the netlist
+  // Expected chains, from the description once the trace has matched it
   int expected_length[CHAINS];
   int expected_inversion[CHAINS];
 
