@@ -1,15 +1,13 @@
-# Floorplan stage: core from the netlist's area, macros, pins and taps
+# Floorplan stage: the core outline, macros, pins and taps
 
 source $::env(FLOW_COMMON_DIR)/load.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
-set row_height 0.27
 
-# core size
+# core outline and utilization
 # Flops are counted at the scan flop's area, since every one of them is swapped
-# before placement and the utilization target holds after that.
+# before placement.
 set scan_area [expr {[[[ord::get_db] findMaster $scan_flop] getArea] / double($dbu * $dbu)}]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,13 +22,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {$core_height * $core_aspect}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

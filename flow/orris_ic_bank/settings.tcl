@@ -4,8 +4,11 @@
 set sram_masters {fakeram_32x46 fakeram7_64x256 fakeram7_64x21}
 
 # floorplan
-set core_utilization 0.52
-set core_aspect 1.5
+# The core keeps the outline that the first full synthesis gave at 52% and
+# 1.5:1, since the die area goal is that outline. Sized from the netlist, the
+# per-set victim pointers took the core two rows taller (182.30 x 121.50 um,
+# bank run 21).
+set core_size {181.44 120.96}
 set core_margin 1.08
 # two rows
 set macro_halo 0.54
