@@ -206,8 +206,16 @@ source [file join [file dirname [info script]] lockups.tcl]
 set tck_port [$block findBTerm tck]
 set tck_port_net [$tck_port getNet]
 set tck_loads [$tck_port_net getITerms]
-set spine_west [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
 lassign [centre_of $tck_port] tck_x tck_y
+# At the port's height only the spine has rows, so their west end is the spine's.
+set spine_west {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [um $tck_y] && [$box yMax] >= [um $tck_y]} {
+    lappend spine_west [$box xMin]
+  }
+}
+set spine_west [tcl::mathfunc::min {*}$spine_west]
 set tck_net [add_buffer tck_input $clock_root_buffer [expr {$spine_west / double($dbu) + 1.0}] $tck_y $tck_port_net]
 foreach iterm $tck_loads {
   $iterm disconnect
