@@ -486,6 +486,26 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - not read
      - not read
      - :doc:`closure`
+   * - top 26: ``make top-final`` of 05a07d5 from the scan stage, timing-driven global placement, on bank run 20's views
+     - GDS; sign-off of slack, electrical and clocks only
+     - -6.2 (sign-off)
+     - -0.006
+     - 1
+     - +4.7 ps at FF (sign-off)
+     - 0
+     - not run
+     - not read
+     - :doc:`closure`
+   * - bank 21: RTL of 581ac4c (configuration packet check, per-set victim pointer), ``make bank-final`` of 3731be9 at 8 threads from an empty build folder
+     - final; sign-off run recorded, SIGNOFF FAIL on the die area goal only
+     - +7.0 (sign-off, capture SS)
+     - 0
+     - 0
+     - +2.2 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,203.8 (sign-off)
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

@@ -11,13 +11,14 @@ four banks.
 
 ![Routed bank](doc/layout/orris_ic_bank.png)
 
-The routed bank (`orris_ic_bank`, 183.6 x 123.1 um die): data SRAMs in two
-columns at the west side facing a 25.92 um channel, tag and check SRAMs beside
-the inner column, the four lane output queues (orange, green, red, purple) by
-the signal ports on the east edge that faces the spine; fillers and decaps are
-drawn grey. The routed top (`orris_ic`, 447.2 x 546.8 um die) is in
-[doc/layout/orris_ic.png](doc/layout/orris_ic.png). Both are drawn by
-`scripts/layout_picture.py` from the final databases (bank run 20, top run 25).
+The routed bank (`orris_ic_bank`, 184.5 x 123.7 um die in bank run 21): data
+SRAMs in two columns at the west side facing a 25.92 um channel, tag and check
+SRAMs beside the inner column, the four lane output queues (orange, green,
+red, purple) by the signal ports on the east edge that faces the spine;
+fillers and decaps are drawn grey. The routed top (`orris_ic`, 449.1 x 548.9
+um die in top run 27) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
+Both are drawn by `scripts/layout_picture.py` from the final databases (bank
+run 21, top run 27).
 
 Release 1.0 is tag v1.0 (commit 330865d). Its flow and databases are those of
 commit bdd7f4c, on which one `make signoff`
@@ -30,33 +31,26 @@ routed to GDS, and its whole sign-off run ends SIGNOFF OPEN (not signed off, eve
 slew, clock slew, port skew, IR, routing and DRC limits are missed as listed
 under Open items.
 
-The flow at this commit has moved on from release 1.0's. Since release 1.0
-the top flow has taken the trunk rule's M6 at the minimum width, a split of
-slow clock leaves after the tree, repeaters on the long band feeds, the bank
-grid's M7 at 2.7 um, repair for slew at global route and a slew limit at the
-bank pins, and the bank flow a scan walk that crosses clock branches with a
-lockup latch at each crossing, the same leaf split, and sizing edits in its
-second ECO (a setup margin judged in each at-speed mode, and the scan enable
-tree's buffers sized down). Bank run 20 (commit d88fedc, `make bank-final`
-from an empty build folder) is signed off: its whole sign-off run ends
-SIGNOFF PASS (setup +4.7 ps at SS, hold +1.8 ps at FF), and its own checks
-(`make layout-bank`, `make ir-bank`, `make gate-shift-bank`, `make
-gate-xcheck-bank`) pass, scan wire at 4.90% and utilization at 54.7%. Top
-run 25 (top run 21's swap-ECO database through `make top-fix` and `make
-top-final` of commit e58e046, on bank run 20's views: the second ECO with
-repeaters, buffers beside logic gates that drive long wires and hold buffers
-ahead of a whole new route, and a third ECO of threshold swaps that also
-swaps clock buffers and slew drivers) is routed to GDS with 0 router
-violations. Its whole sign-off run passes hold, slew, capacitance, clock slew
-and port skew, IR, DRC, LVS and routing, and leaves setup open (-11.0 ps at
-SS on 13 endpoints, the L2 input `l2_miss_ready` into the miss arbiter); it
-ends SIGNOFF FAIL with 28 checks passing, since the `electrical` check also
-fails on its pending row, under which nothing failed any more (the row is
-now removed). Our own checks on it pass but for flat timing (setup -43.3 ps,
-hold -1.2 ps). The setup miss comes from placement: global placement is
-timing-driven since commit 05a07d5, after a placement trial met the path
-with +36.7 ps to spare at the worst clk endpoint; the top has not yet been
-built and signed off on that commit.
+The RTL and flow at this commit have moved on from release 1.0's (see
+Documents and RTL, and [runs/closure.rst](runs/closure.rst)). Commit 581ac4c
+changed the bank RTL: a bad configuration packet is discarded, and the victim
+pointer is per set. Both levels were built again on it. Bank run 21 (`make
+bank-final` of commit 3731be9 from an empty build folder) passes every
+sign-off check but one: its whole sign-off run ends SIGNOFF FAIL on the die
+area goal alone (22,810.8 um2 against 22,605 um2), because the floorplan
+sized the core from the larger netlist (setup +7.0 ps at SS, hold +2.2 ps at
+FF). Its own checks (`make layout-bank`, `make ir-bank`, `make
+gate-shift-bank`, `make gate-xcheck-bank`) pass. Commit 75cb37f keeps the
+core at the 181.44 x 120.96 um outline, which `make bank-place` of that
+commit fills to 54.1%; no bank has been routed on it. Top run 27 (`make
+top-final` of commit dd78ae2 on bank run 21's views) is routed to GDS with
+its die grown with the bank's, and was not signed off: the flow's final
+report reads setup -78.1 ps at `l2_miss_ready` into the miss arbiter and
+hold +1.0 ps. The top's whole sign-off figures below are still top run 25's
+(commit e58e046, the RTL before 581ac4c, on bank run 20's views), which
+passed hold, slew, clocks, IR, DRC, LVS and routing and missed setup by
+11.0 ps at `l2_miss_ready`. Both levels are to be built again on the fixed
+outline and signed off.
 Records are in [runs/closure.rst](runs/closure.rst). The figures below are release 1.0's
 unless a line names a later run.
 
@@ -71,7 +65,11 @@ and later stages run again. Top run 17 is top run 16's routed database
 ran at 8 threads, the top at 4 through placement and 8 after it.
 Rows that name bank run 20 come from commit d88fedc: `make bank-final` at 8
 threads from an empty build folder, `signoff run signoff/orris_ic_bank.toml
---record` and the bank's own check targets on its final database.
+--record` and the bank's own check targets on its final database. Rows that
+name bank run 21 come from commit 3731be9 (RTL of 581ac4c) in the same way,
+the sign-off run with `-j 6`. Rows that name top run 27 come from commit
+dd78ae2's `make top-final` on bank run 21's views and the own check targets
+named in them; no sign-off run was made on it.
 Rows that name top run 21 come from commit 9a18836's `make top-final` on top
 run 20's global-route database, the whole sign-off run of its final database
 (`signoff run signoff/orris_ic.toml --record` at commit e24eb89, whose
@@ -95,42 +93,48 @@ typical-only arcs, so SRAM paths are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 | bench `test=workload` |
+| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 on each pair's own sets, 4.0 on four sequential 4 KB streams that share sets (reset configuration, 20,000 cycles, 0 misses) | bench `test=workload` at commit 581ac4c |
 | hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
 | hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
 | TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 25, bank run 20) |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (894 and 351 at the bank, 1,198 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (bank run 17, top run 17) |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (895 and 351 at the bank, 1,199 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (`make bench` at commit 581ac4c) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
-| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.7% of the core | sign-off `size`, own check `make layout-bank` (bank run 20) |
-| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die | own check `make layout-top` (top run 25) |
+| bank outline | 1.5:1 at 52% | bank run 21: 182.30 x 121.50 um core (1.500), 54.3% of it, die 22,810.8 um2 against the goal of 22,605 um2 (missed); from commit 75cb37f the core is the 181.44 x 120.96 um outline, 54.1% at placement (`make bank-place` of 75cb37f) | sign-off `size`, `goals`, own check `make layout-bank` (bank run 21) |
+| top outline | channels at most 10 um | top run 25: 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die; top run 27: 449.064 x 548.910 um die (246,496 um2 against the goal of 244,522 um2), grown with bank run 21 | own check `make layout-top` (top run 25), floorplan log (top run 27) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
-| bank setup at SS, routed | 0.943 ns in every mode | WNS +4.7 ps (func, capture and bist), shift +377.0 ps; output setup +14.9 ps | sign-off `slack` (bank run 20) |
-| bank hold | every mode at FF and SS | +1.8 ps worst (FF) | sign-off `slack` (bank run 20) |
-| bank slew and clock slew | Liberty and SDC limits | pass; clock pins 51.1 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 20) |
-| bank DRC, LVS, routing | clean | 0 DRC, LVS pass (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 20) |
-| bank clock | inside the top's 595 ps and 100 ps | 244.5 ps mean arrival at the port registers at SS, 34.8 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 20) |
+| bank setup at SS, routed | 0.943 ns in every mode | WNS +7.0 ps (capture), +8.8 ps (func); output setup +16.4 ps; shift +2,731 ps | sign-off `slack` (bank run 21) |
+| bank hold | every mode at FF and SS | +2.2 ps worst (FF) | sign-off `slack` (bank run 21) |
+| bank slew and clock slew | Liberty and SDC limits | pass (worst 311.3 ps against 320 ps); clock pins 53.5 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 21) |
+| bank DRC, LVS, routing | clean | DRC passes (50 of 247 windows), LVS passes (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 21) |
+| bank clock | inside the top's 595 ps and 100 ps | 243.9 ps mean arrival at the port registers at SS, 15.4 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 21) |
 | top setup and hold, routed | 0.943 ns in every mode | setup -11.0 ps at SS in func, capture, bist and jtag (13 of 11,362 endpoints, 61.5 ps in all, `l2_miss_ready` into `u_miss_arbiter.l2_miss_addr` and `l2_miss_id`), passing in shift and at TT (+79.8 ps) and FF; hold passes at every corner in every mode (+4.3 ps at FF) | sign-off `slack` (top run 25) |
 | top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew and capacitance pass in every mode at every corner (worst slew 306.4 ps at SS against 320 ps); clock slew and port skew pass in every mode at every corner | sign-off `electrical`, `clocks` (top run 25) |
 | top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 25) |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 594.5 ps insertion (top registers) and 77.0 ps skew at SS in every mode; 574.6 ps at the bank registers, 557.8 ps at the SRAMs; FF 398.5 ps and 54.3 ps | own check `make clock-report` (top run 25, bank run 20) |
 | setup and hold, flat across both levels | 0.943 ns in every mode | setup -43.3 ps at SS in func, capture, bist and jtag (185 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -1.2 ps at FF in func, bist and jtag (3 endpoints, worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`), passing in shift and capture and at SS | own check `make flat-timing` (top run 25, bank run 20) |
-| SLVT share | at most 35% per level | bank 1.4%, top 11.7% of 32,951 cells | own check `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
-| bank IR drop | 1% at 1.25x the heavier load | 0.528% (VDD) and 0.563% (VSS), BIST case 18.7 mW (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 20) |
-| bank IR drop at workload | 0.8% | 0.61% (4.25 mV) | sign-off `ir` (bank run 20) |
-| bank power on the workload | recorded | 45.2 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 20) |
+| SLVT share | at most 35% per level | bank 0.6% of 35,669 cells, top 9.3% of 32,824 cells | own check `make layout-bank` (bank run 21), `scripts/check_layout.tcl` on the top's final database (top run 27) |
+| bank IR drop | 1% at 1.25x the heavier load | 0.606% (VDD) and 0.653% (VSS), BIST case 19.7 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 21) |
+| bank IR drop at workload | 0.8% | 0.611% on VDD (4.28 mV), 0.586% on VSS | sign-off `ir` (bank run 21) |
+| bank power on the workload | recorded | 46.25 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 21) |
 | top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.3 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.514% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.8 mW) against 1.6% | own check `make ir-top` (top run 25, bank run 20), sign-off `ir` (top run 25) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 20): 16 chains of 375 to 376 flops, 380 lockup latches, one at each chain end and each change of clock branch; top (run 25): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 21 top latches | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
-| scan-only wire | under 5% of signal wire | bank 4.90% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 20), `make layout-top` (top run 25) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 21): 16 chains of 379 to 380 flops, 385 lockup latches, one at each chain end and each change of clock branch; top (run 27): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 24 top latches | own check `make layout-bank` (bank run 21), `scripts/check_layout.tcl` on the top's final database (top run 27) |
+| scan-only wire | under 5% of signal wire | bank 4.63% with the scan enable tree counted; top 1.20% with its scan enable tree | own check `make layout-bank` (bank run 21), `scripts/check_layout.tcl` (top run 27) |
 | shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 25, on bank run 20) |
 | control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 25, on bank run 20) |
 | modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 25): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift | sign-off (bank run 20, top run 25) |
 
 ## Documents and RTL
 
-RTL freeze is declared at commit a8821b4. One later commit changed `rtl/`:
+RTL freeze is declared at commit a8821b4. Two later commits changed `rtl/`:
 e48fc8a writes each bank's chain joins into the top RTL, since sign-off's
 `equiv` and `rtl` checks could not be told of joins that the scan stage made
-on the banks' pins; both checks pass with it (top run 16). The top's response misses, which had pointed at the RTL, came from its
+on the banks' pins; both checks pass with it (top run 16). 581ac4c mends two
+faults that bench cases found, each case failing before the change: a
+configuration packet with `l2_fill_error` set or a parity error was applied,
+and the victim pointer, one per domain for the whole bank, made lines that fit
+in their set evict each other (four sequential streams reached 1.3 fetches
+per cycle). The bank now checks the packet in its fill buffer's row 0 and
+keeps one round-robin pointer per set. The top's response misses, which had pointed at the RTL, came from its
 placement reading the placed bank's views and from the drive of the row steps,
 and both are the flow's to fix ([runs/top_placement.rst](runs/top_placement.rst)). Later RTL changes need
 a reason from a report, a review finding or a failing test.
@@ -169,7 +173,7 @@ database. Other targets:
 | `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again |
 | `make bank-final` | bank clock tree, routing, ECOs, final database, GDS, LEF, Liberty per corner and SDC per mode |
 | `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the name stage, the swap ECO, GDS and SDC per mode |
-| `make top-fix` | the top's second ECO stage on the swap ECO's database (pin moves, sizing, repeaters, a leaf split, slew and hold buffers, the whole top routed again), which the final stage does not take |
+| `make top-fix` | the top's second ECO stage on the first ECO's database (pin moves, sizing, repeaters, a leaf split, slew and hold buffers, the whole top routed again), which the third ECO (threshold swaps) and the final stage then take |
 | `make checks` | our own checks: layout, IR drop, scan shift, BIST and four-state reset on the netlists, flat timing and the flat clock report |
 | `make views` | the hand-off views of both levels, each read back (below) |
 | `make test-descriptions` | the chain and BIST descriptions in doc/test/ |
@@ -244,11 +248,10 @@ The main ones:
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
 - The second ECO now routes the whole top again (0 violations in top runs 22, 24 and 25, 3,096 s, 3,839 s and 3,049 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
 - Flat timing across both levels (top run 25, bank run 20): setup -43.3 ps at SS on 185 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 24: -38.5 ps); the gap has not been traced (`make flat-timing`). Read from the reports only: inside the bank that input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -1.2 ps at FF on 3 endpoints (worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`, then `l2_fill_valid` into `u_fill_stage.spare_valid`), which the top's sign-off passes. The flat clock limits pass since top run 24 (`make clock-report` on top run 25: 594.5 ps and 77.0 ps at SS), after the third ECO's clock buffer swaps and without the useful skew; the 594.5 ps leaves 0.5 ps to the limit.
-- Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. Top run 21 is built on its views. The bank's second ECO holds its own copy of the sizing pass that the top's second ECO takes from `flow/common/eco_upsize.tcl`; the bank is to use the shared file at its next rebuild, since any edit of its ECO script reruns that stage and every later one at both levels.
-- The RTL applies a configuration packet that arrives with `l2_fill_error` set or with a parity error, while [doc/interface.rst](doc/interface.rst) says that such a packet is discarded: `rtl/bank/orris_ic_config.sv` takes every beat with `l2_fill_config` high, and no bench case sends a bad packet. The RTL is frozen, so the fix needs an RTL change with a bench case, and the bank and top must then be rebuilt.
+- Bank margins at bank run 20 are thin: scan-only wire 4.90% against 5%, utilization 54.7% against 55%, setup +4.7 ps at SS and hold +1.8 ps at FF at sign-off. Its worst setup path, `scan_in[12]` into a response parity flop's scan input, was over the second ECO's 8 ps margin on the flow's own timing. Top run 21 is built on its views.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone with an empty home) passed on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
-- Surviving control mutants. At the bank, 94 (`!fail` inverted in `u_bist.fail`) sits in the BIST engine's mismatch arms, which the bench cannot reach since the SRAM models never fail (those arms are excluded from coverage with that reason), and 99 (`|live` stuck at 0 in the MSHR's `all_free`) drops a term of the bank's drained flag that a checker bound into every bank for one pass over all bench runs (not kept in the repository) never saw change the flag; no proof was run. At the top, 105 (`valid8` stuck at 0 in `u_bank5.u_pipeline.busy`) changes no port: `busy` reaches only the bank's drained flag, and in every cycle with a lookup at cycle 8 that lookup's entry is still counted in its lane buffer, so the lane buffers already hold the flag low. The entry leaves the buffer only by its own pop at the end of cycle 8 or by a fill answer, which needs the lane's MSHR waiting for a fill, and the cycle-8 allocation that starts that wait cancels and blocks every younger lookup of the lane until the answer. A scratch copy with the mutation in all eight banks passed all twelve bench runs, and a checker in a scratch copy of the bank saw the drained flag the same with and without the term in every cycle of those runs (neither kept in the repository). Sign-off's own proof of it ends with no answer, and a bank-level PDR run of the lane-buffer property, with the top's lane and fill credits as assumptions, reached frame 15 without a counterexample and was stopped, so it is not proved.
+- Surviving control mutants. At the bank, 94 (`!fail` inverted in `u_bist.fail`) sits in the BIST engine's mismatch arms, which the bench cannot reach since the SRAM models never fail (those arms are excluded from coverage with that reason), and 98 (`|live` stuck at 0 in the MSHR's `all_free`) drops a term of the bank's drained flag that a checker bound into every bank for one pass over all bench runs (not kept in the repository) never saw change the flag; no proof was run. At the top, 104 (`valid8` stuck at 0 in `u_bank5.u_pipeline.busy`) changes no port: `busy` reaches only the bank's drained flag, and in every cycle with a lookup at cycle 8 that lookup's entry is still counted in its lane buffer, so the lane buffers already hold the flag low. The entry leaves the buffer only by its own pop at the end of cycle 8 or by a fill answer, which needs the lane's MSHR waiting for a fill, and the cycle-8 allocation that starts that wait cancels and blocks every younger lookup of the lane until the answer. A scratch copy with the mutation in all eight banks passed all twelve bench runs, and a checker in a scratch copy of the bank saw the drained flag the same with and without the term in every cycle of those runs (neither kept in the repository). Sign-off's own proof of it ends with no answer, and a bank-level PDR run of the lane-buffer property, with the top's lane and fill credits as assumptions, reached frame 15 without a counterexample and was stopped, so it is not proved.
