@@ -119,7 +119,7 @@ typical-only arcs, so SRAM paths are estimates.
 | top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.3 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.514% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.8 mW) against 1.6% | own check `make ir-top` (top run 25, bank run 20), sign-off `ir` (top run 25) |
 | scan | 16 chains per bank, 8 at the top, within 1% | bank (run 21): 16 chains of 379 to 380 flops, 385 lockup latches, one at each chain end and each change of clock branch; top (run 27): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 24 top latches | own check `make layout-bank` (bank run 21), `scripts/check_layout.tcl` on the top's final database (top run 27) |
 | scan-only wire | under 5% of signal wire | bank 4.63% with the scan enable tree counted; top 1.20% with its scan enable tree | own check `make layout-bank` (bank run 21), `scripts/check_layout.tcl` (top run 27) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 375 to 376 flops pass (632 shift cycles); top: 8 chains of 6,484 to 6,485 flops pass (6,741 shift cycles), each through its bank's 16 chains | own checks `make gate-shift-bank` (bank run 20), `make gate-shift-top` (top run 25, on bank run 20) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 379 to 380 flops pass (636 shift cycles); top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains; both traced chains match the descriptions in doc/test/ | own checks `make gate-shift-bank` (bank run 21), `make gate-shift-top` (top run 27, on bank run 21) |
 | control outputs after reset, four-state | none unknown | bank: 12 outputs known after reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 20), `make gate-xcheck-top` (top run 25, on bank run 20) |
 | modes closed | func, shift, capture, bist, jtag | bank (run 20): every mode at SS, TT and FF; top (run 25): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift | sign-off (bank run 20, top run 25) |
 
