@@ -170,7 +170,8 @@ source $::env(FLOW_COMMON_DIR)/eco_clock_split.tcl
 eco_insert_repeaters
 eco_split_clock_leaves
 
-# Buffers at the hold misses that the resizer leaves (eco_hold.tcl). Top run
+# Delay cells that setup paths no longer need, and buffers at the hold misses
+# that the resizer leaves (eco_hold.tcl). Top run
 # 22 ran these as a fourth ECO on the third ECO's database, whose net-by-net
 # route failed; here the whole route below takes them, and the third ECO's
 # swaps follow.

@@ -1,4 +1,5 @@
-# Orris-IC top: buffers at the hold misses that the resizer leaves
+# Orris-IC top: delay cells that setup paths no longer need, and buffers at the
+# hold misses that the resizer leaves
 #
 # Sourced by eco_edits.tcl in the second ECO, after its other edits and ahead
 # of the whole route, with the extracted wires of the first route loaded. The
@@ -12,7 +13,8 @@
 # database, routing only the changed nets, and that route failed (DRT-1231,
 # then 393 violations).
 #
-# Each endpoint under the hold margin gets a buffer at its data pin, and
+# First the delay cells on setup paths (eco_hold_unbuffer, below). Then each
+# endpoint under the hold margin gets a buffer at its data pin, and
 # another, up to a few, until it meets the margin; a buffer is kept only if
 # the endpoint gains, its setup stays above the floor, and the worst setup and
 # hold elsewhere lose nothing.
@@ -33,6 +35,73 @@ set eco_hold_setup_floor 40.0
 set eco_hold_most 3
 if {[eco_barred $eco_hold_cell] || [get_lib_cells -quiet */$eco_hold_cell] eq ""} {
   error "eco hold: $eco_hold_cell is barred or not loaded"
+}
+
+# Delay cells that the extracted wires no longer need
+# The resizer's hold repair at global route (global_route.tcl) judges hold on
+# placement estimates, against a port reference register chosen before any
+# parasitics. On top run 27's extracted final database, a HB4xp67 that it had
+# put on l2_miss_ready ahead of u_miss_arbiter.l2_miss_addr[8] (hold8056, 252
+# ps at SS) left that endpoint +93.8 ps of hold at FF and -56.8 ps of setup at
+# SS. Each delay cell (HB*) on the worst path of an endpoint under 20 ps of
+# setup (the reach of the whole route's moves, eco_edits.tcl) becomes the
+# plain buffer below, which keeps its pins, and is kept so
+# only if the endpoint gains, hold at every load of the cell stays above the
+# hold margin, and no other setup, hold, slew or capacitance check loses.
+set eco_unbuffer_cell BUFx2_ASAP7_75t_R
+set eco_unbuffer_slack 20.0
+if {[eco_barred $eco_unbuffer_cell] || [get_lib_cells -quiet */$eco_unbuffer_cell] eq ""} {
+  error "eco hold: $eco_unbuffer_cell is barred or not loaded"
+}
+proc eco_hold_unbuffer {} {
+  global block eco_hold_margin eco_unbuffer_slack eco_unbuffer_cell
+  set work {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_unbuffer_slack -group_path_count 400 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set names {}
+    foreach point [get_property $path_end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [string match HB* [get_property $inst ref_name]] && [get_full_name $inst] ni $names} {
+        lappend names [get_full_name $inst]
+      }
+    }
+    if {[llength $names]} {
+      lappend work [list [get_full_name $endpoint] [expr {[get_ports -quiet [get_full_name $endpoint]] ne ""}] $names]
+    }
+  }
+  puts [format "eco hold: %d endpoints under %.1f ps of setup with a delay cell on their worst path" \
+    [llength $work] $eco_unbuffer_slack]
+  set violations [eco_violations]
+  set swapped 0
+  foreach item $work {
+    lassign $item endpoint is_port names
+    foreach name $names {
+      set master [get_property [get_cells $name] ref_name]
+      if {![string match HB* $master]} continue
+      set end_before [eco_endpoint_slack $endpoint $is_port]
+      set setup_before [sta::worst_slack -max]
+      set hold_before [sta::worst_slack -min]
+      replace_cell $name $eco_unbuffer_cell
+      set end_after [eco_endpoint_slack $endpoint $is_port]
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set load_hold [get_property $output slack_min]
+      if {$end_after <= $end_before + 0.1 || $load_hold < $eco_hold_margin ||
+          [sta::worst_slack -max] < min($setup_before, $end_after) - 0.05 ||
+          [sta::worst_slack -min] < min($hold_before, $eco_hold_margin) ||
+          [eco_violations_worse $violations [eco_violations]]} {
+        replace_cell $name $master
+        puts [format "eco hold: %s (%s) kept, %s setup %.1f to %.1f ps, hold at its loads %.1f ps" \
+          $name $master $endpoint $end_before $end_after $load_hold]
+        continue
+      }
+      incr swapped
+      puts [format "eco hold: %s %s to %s, %s setup %.1f to %.1f ps, hold at its loads %.1f ps" \
+        $name $master $eco_unbuffer_cell $endpoint $end_before $end_after $load_hold]
+    }
+  }
+  puts [format "eco hold: %d delay cells to %s, worst setup %.1f ps, worst hold %.1f ps" $swapped \
+    $eco_unbuffer_cell [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $swapped
 }
 
 proc eco_hold_buffers {} {
@@ -96,4 +165,5 @@ proc eco_hold_buffers {} {
     [sta::worst_slack -min] [sta::worst_slack -max]]
   return $added
 }
+eco_hold_unbuffer
 eco_hold_buffers
