@@ -6,6 +6,8 @@
 
 BANK_BUILD := build/orris_ic_bank
 BANK_THREADS := 8
+# The route clean-up, which routes the whole bank again, runs alone.
+BANK_CLEAN_THREADS := 14
 BANK_VT := LVT RVT
 # The ECO may spend SLVT on failing paths, so it and every stage after it know
 # that flavour too.
@@ -68,6 +70,7 @@ $(eval $(call bank_stamp,8_grt,$(BANK_LATE) flow/common/global_route.tcl,$(BANK_
 $(eval $(call bank_stamp,9_route,$(BANK_LATE) flow/common/detail_route.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_eco,$(BANK_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl flow/common/eco_upsize.tcl $(BANK_ECO_EDITS),$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,9_clean,$(BANK_LATE) flow/common/route_clean.tcl,$(BANK_CLEAN_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final,$(BANK_LATE) flow/common/final.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,10_final_gds,flow/common/gds.mk,$(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,views_place,$(BANK_COMMON) flow/common/views.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
@@ -126,8 +129,8 @@ $(BANK_BUILD)/8_grt.odb: $(BANK_BUILD)/8_grt.hash $(BANK_BUILD)/7_cts.odb
 $(BANK_BUILD)/9_route.odb: $(BANK_BUILD)/9_route.hash $(BANK_BUILD)/8_grt.odb
 	$(call bank_run,9_route,flow/common/detail_route.tcl,FLOW_PREVIOUS=8_grt FLOW_STAGE=9_route)
 
-$(BANK_BUILD)/10_final.odb: $(BANK_BUILD)/10_final.hash $(BANK_BUILD)/9_fix.odb
-	$(call bank_run,10_final,flow/common/final.tcl,FLOW_PREVIOUS=9_fix FLOW_STAGE=10_final FLOW_VT="$(BANK_ECO_VT)")
+$(BANK_BUILD)/10_final.odb: $(BANK_BUILD)/10_final.hash $(BANK_BUILD)/9_clean.odb
+	$(call bank_run,10_final,flow/common/final.tcl,FLOW_PREVIOUS=9_clean FLOW_STAGE=10_final FLOW_VT="$(BANK_ECO_VT)")
 
 # The first ECO swaps threshold flavours against the extracted parasitics of the
 # routed database. The second ECO and the final stage follow it.
@@ -142,6 +145,11 @@ $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.hash $(BANK_BUILD)/9_route.odb
 $(BANK_BUILD)/9_fix.odb: $(BANK_BUILD)/9_fix.hash $(BANK_BUILD)/9_eco.odb
 	$(call bank_run,9_fix,flow/common/eco_route.tcl,FLOW_PREVIOUS=9_eco FLOW_STAGE=9_fix FLOW_VT="$(BANK_ECO_VT)" FLOW_SPEF=$(BANK_BUILD)/9_eco_before.spef \
 	  FLOW_ECO_EDITS=$(BANK_ECO_EDITS))
+
+# The second ECO's route can leave violations between its nets and the fixed
+# wires beside them; the whole bank is then routed again (route_clean.tcl).
+$(BANK_BUILD)/9_clean.odb: $(BANK_BUILD)/9_clean.hash $(BANK_BUILD)/9_fix.odb
+	$(call bank_run,9_clean,flow/common/route_clean.tcl,FLOW_THREADS=$(BANK_CLEAN_THREADS) FLOW_PREVIOUS=9_fix FLOW_STAGE=9_clean FLOW_VT="$(BANK_ECO_VT)" FLOW_ROUTE_REPORT=9_fix_drc.rpt)
 
 $(BANK_BUILD)/10_final.gds: $(BANK_BUILD)/10_final_gds.hash $(BANK_BUILD)/10_final.odb
 	$(call gds_stream,$(BANK_BUILD),orris_ic_bank,10_final,$(BANK_ECO_VT),,)
@@ -166,7 +174,7 @@ bank-place: $(BANK_BUILD)/reports/6_place_summary.txt
 	$(call bank_run,check_floorplan,scripts/check_floorplan.tcl,FLOW_CHECK_STAGE=6_place)
 	@grep -E '^(PASS|FAIL)' $(BANK_BUILD)/logs/check_floorplan.log
 bank-route: $(BANK_BUILD)/9_route.odb
-bank-eco: $(BANK_BUILD)/9_fix.odb
+bank-eco: $(BANK_BUILD)/9_clean.odb
 bank-final: $(BANK_BUILD)/10_final.gds $(BANK_BUILD)/views/orris_ic_bank.lef
 bank-views: $(BANK_BUILD)/views/orris_ic_bank.lef
 bank-views-place: $(BANK_BUILD)/views_place/orris_ic_bank.lef

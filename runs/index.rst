@@ -506,6 +506,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (sign-off)
      - 5,203.8 (sign-off)
      - :doc:`closure`
+   * - top 27: ``make top-final`` of dd78ae2 from the scan stage, on bank run 21's views
+     - GDS; not signed off
+     - -78.1 (final stage's report)
+     - not read
+     - not read
+     - +1.0 ps (final stage's report)
+     - 0
+     - 0 (detailed route)
+     - not read
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

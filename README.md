@@ -170,7 +170,7 @@ database. Other targets:
 | `make model` | both Murphi models with rumur, outside CI |
 | `make bench` | bench, coverage and mutants at both levels |
 | `make bank-place` | bank flow through placement and its floorplan check |
-| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again |
+| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again; where that route leaves violations, the clean-up stage routes the whole bank again |
 | `make bank-final` | bank clock tree, routing, ECOs, final database, GDS, LEF, Liberty per corner and SDC per mode |
 | `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the name stage, the swap ECO, GDS and SDC per mode |
 | `make top-fix` | the top's second ECO stage on the first ECO's database (pin moves, sizing, repeaters, a leaf split, slew and hold buffers, the whole top routed again), which the third ECO (threshold swaps) and the final stage then take |
