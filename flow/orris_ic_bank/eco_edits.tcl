@@ -39,9 +39,10 @@ eco_upsize_setup $eco_setup_modes [file dirname $::env(FLOW_SDC)] $eco_setup_mar
 # repair_design built the scan_en distribution as a tree 28 buffers deep of
 # BUFx16f and BUFx12f (bank run 20, global-route database), about 250 of
 # them. scan_en is timed over ten cycles in the flow (flow.sdc) and shift runs
-# the clock at 10 ns, so only slew and capacitance bind these buffers. Each
-# goes, deepest first, to the smallest buffer of its flavour that leaves no
-# more slew or capacitance misses than before, with slew judged against the
+# the clock at 10 ns, so slew, capacitance and the shift mode's setup bind
+# these buffers. Each goes, deepest first, to the smallest buffer of its
+# flavour that leaves no more slew or capacitance misses than before and the
+# shift mode's setup above its floor (below), with slew judged against the
 # library's 320 ps less the flow's slew margin (finish.tcl), as repair_design
 # judges it.
 proc eco_utilization {block} {
@@ -74,6 +75,22 @@ while {[llength $queue]} {
   }
   set queue $next
 }
+# Each size is also judged in sign-off's shift mode, where scan_en has 5 ns of
+# the 10 ns period after its input budget. The flow's constraints give its
+# paths ten clk cycles after a 0.47 ns budget, about 9 ns, so on them alone
+# bank run 22's edits took 262 buffers to BUFx2 and left a chain of 40 of them
+# that sign-off read at -178.7 ps in shift mode (scan_en into
+# u_pipeline.raw5[13]'s SE). A size is kept only if the shift mode's worst
+# setup stays above the margin below, an allowance for the route that follows
+# (not measured), or above its value before the edits if that is lower.
+set eco_shift_margin 200.0
+eco_read_sdc [file dirname $::env(FLOW_SDC)]/shift.sdc
+# shift.sdc has no multicycle path, and the flow's stays until a single-cycle
+# one from the same port replaces it (this OpenSTA has no reset_path)
+set_multicycle_path -setup 1 -from [get_ports scan_en]
+set_multicycle_path -hold 0 -from [get_ports scan_en]
+set shift_before [sta::worst_slack -max]
+set shift_floor [expr {min($shift_before, $eco_shift_margin)}]
 set slew_limit 320.0
 set_max_transition [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}] [current_design]
 set violations [eco_violations]
@@ -95,7 +112,7 @@ foreach level $levels {
       lassign $size area smaller
       if {$smaller eq $master} break
       replace_cell $cell $smaller
-      if {![eco_violations_worse $violations [eco_violations]]} {
+      if {![eco_violations_worse $violations [eco_violations]] && [sta::worst_slack -max] >= $shift_floor} {
         set recovered [expr {$recovered + [[$db findMaster $master] getArea] - $area}]
         incr downsized
         dict incr chosen $smaller
@@ -106,6 +123,9 @@ foreach level $levels {
   }
 }
 set_max_transition $slew_limit [current_design]
+set shift_after [sta::worst_slack -max]
+eco_read_sdc $::env(FLOW_SDC)
+puts [format "eco edits: shift mode setup %.1f ps before the scan enable sizes, %.1f ps after" $shift_before $shift_after]
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 puts [format "eco edits: %d of the %d scan enable buffers down in size, %.1f um2, utilization %.2f%% to %.2f%%, setup %.1f ps, hold %.1f ps" \
   $downsized $tree [expr {$recovered / $dbu2}] $utilization_before [eco_utilization $block] \
