@@ -516,6 +516,26 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (detailed route)
      - not read
      - :doc:`closure`
+   * - bank 22: ``make bank-final`` of 6555715 on the fixed outline of 75cb37f, 8 threads, route clean-up at 14
+     - final; sign-off run recorded, SIGNOFF FAIL on shift setup
+     - -178.7 (sign-off, shift SS); +5.2 at speed
+     - -5.077 (shift)
+     - 29 (shift)
+     - +4.1 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,168.8 (sign-off)
+     - :doc:`closure`
+   * - top 28: ``make top-final`` of 6555715 on bank run 22's views
+     - stopped in global route
+     - not read
+     - not read
+     - 443 before placement repair
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean
