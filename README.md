@@ -130,7 +130,12 @@ The specification is in [doc/](doc/index.rst): the
 [integration notes](doc/integration.rst), the [review table](doc/design_review.rst)
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 [runs/](runs/index.rst), and the test-floor descriptions are in
-[doc/test/](doc/test).
+[doc/test/](doc/test). The bank's descriptions there are written from bank
+run 22 and the top's from top run 27, which was built on bank run 21, so the
+top's files match neither bank run 22 nor a top built on it: each top chain's
+polarity and the bank segments in it are those of bank run 21 until the top
+is laid out again and `make test-descriptions` is run. `make gate-shift-top`
+was not run against them after the bank's files changed.
 
 ## Building and testing
 
