@@ -27,8 +27,10 @@ since (see Documents and RTL, and [runs/closure.rst](runs/closure.rst)).
 Status at this commit. The design is not signed off. The bank RTL of commit
 581ac4c (bad configuration packets discarded, one victim pointer per set) is
 laid out at the bank as bank run 22 (`make bank-final` at commit 6555715, on
-the fixed 181.44 x 120.96 um core), whose whole sign-off run is under
-Targets and results. The top has not yet been laid out on bank run 22's
+the fixed 181.44 x 120.96 um core, die at the goal). Its whole sign-off run
+ends SIGNOFF FAIL on one item, setup in shift mode (-178.7 ps on 29
+endpoints, the scan enable tree); commit f46f52d mends the cause in the
+second ECO, and no bank has been built and signed off with it. The top has not yet been laid out on bank run 22's
 views: its last routed database is top run 27 (commit dd78ae2, on bank run
 21's larger views, die over the goal), which was not signed off; its flow
 report read setup -78.1 ps at `l2_miss_ready` into the miss arbiter. Commit
