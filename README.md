@@ -247,7 +247,7 @@ The main ones:
 - Flat timing across both levels (top run 25, bank run 20): setup -43.3 ps at SS on 185 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 24: -38.5 ps); the gap has not been traced (`make flat-timing`). Read from the reports only: inside the bank that input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -1.2 ps at FF on 3 endpoints (worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`, then `l2_fill_valid` into `u_fill_stage.spare_valid`), which the top's sign-off passes. The flat clock limits pass since top run 24 (`make clock-report` on top run 25: 594.5 ps and 77.0 ps at SS), after the third ECO's clock buffer swaps and without the useful skew; the 594.5 ps leaves 0.5 ps to the limit.
 - Bank margins at bank run 22 are thin: scan-only wire 4.98% against 5%, utilization 54.6% against 55%, setup +5.2 ps at SS in the at-speed modes and hold +4.1 ps at FF at sign-off.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
-- CI (`.ci/run` on a clean clone with an empty home) passed on b1106d9 in about 2,170 s beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
+- CI (`.ci/run` on a clean clone with an empty home) passed on ae0050a in about 2,520 s and on b1106d9 in about 2,170 s, each beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
