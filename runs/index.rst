@@ -536,6 +536,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - not run
      - not read
      - :doc:`closure`
+   * - bank 23: ``make bank-final`` of ce2cc9d (flow of f46f52d) from bank run 22's swap-ECO database, route clean-up at 14
+     - final; sign-off run recorded, SIGNOFF PASS
+     - +5.3 (sign-off, capture SS); shift +222.1
+     - 0
+     - 0
+     - +3.8 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,169.4 (sign-off)
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

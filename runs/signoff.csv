@@ -28,15 +28,15 @@ orris_ic_bank,bench_stream_fetches_per_cycle,4
 orris_ic_bank,bench_stream_window_misses,0
 orris_ic_bank,bench_window_end_ns,3146.8
 orris_ic_bank,bench_window_start_ns,1215.5
-orris_ic_bank,cell_area_um2,5168.8
+orris_ic_bank,cell_area_um2,5169.41
 orris_ic_bank,core_area_um2,21947
 orris_ic_bank,die_area_um2,22604.8
 orris_ic_bank,excepted_endpoints,0
 orris_ic_bank,exceptions,8
-orris_ic_bank,hold_slack_ns,0.004074
+orris_ic_bank,hold_slack_ns,0.003805
 orris_ic_bank,period_ns,0.943
-orris_ic_bank,power_mw,46.1895
-orris_ic_bank,setup_slack_ns,-0.178696
+orris_ic_bank,power_mw,46.1883
+orris_ic_bank,setup_slack_ns,0.005338
 orris_ic_bank,synth_cells,31318
 orris_ic_bank,timed_endpoints,66619
-orris_ic_bank,wire_length_um,400169
+orris_ic_bank,wire_length_um,400076
