@@ -546,6 +546,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (sign-off)
      - 5,169.4 (sign-off)
      - :doc:`closure`
+   * - top 29: ``make top-final`` of ce2cc9d on bank run 23's views, from top run 28's scan stage
+     - GDS; sign-off run recorded, SIGNOFF FAIL on slew, setup open
+     - -19.7 (sign-off, func SS)
+     - -0.026
+     - 3
+     - +5.0 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off, 495 of 2,475 windows)
+     - 4,844.4 (sign-off)
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

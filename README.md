@@ -15,62 +15,46 @@ The routed bank (`orris_ic_bank`, 183.6 x 123.1 um die in bank run 23): data
 SRAMs in two columns at the west side facing a 25.92 um channel, tag and check
 SRAMs beside the inner column, the four lane output queues (orange, green,
 red, purple) by the signal ports on the east edge that faces the spine;
-fillers and decaps are drawn grey. The routed top (`orris_ic`, 449.1 x 548.9
-um die in top run 27) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
+fillers and decaps are drawn grey. The routed top (`orris_ic`, 447.2 x 546.8
+um die in top run 29) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
 Both are drawn by `scripts/layout_picture.py` from the final databases (bank
-run 23, top run 27).
+run 23, top run 29).
 
 Release 1.0 is tag v1.0 (commit 330865d), whose flow and databases are those
 of commit bdd7f4c (bank run 17 and top run 17). The RTL and flow have moved on
 since (see Documents and RTL, and [runs/closure.rst](runs/closure.rst)).
 
-Status at this commit. The design is not signed off. The bank RTL of commit
-581ac4c (bad configuration packets discarded, one victim pointer per set) is
-laid out at the bank as bank run 23 (`make bank-final` at commit ce2cc9d,
-whose bank flow is that of f46f52d, on the fixed 181.44 x 120.96 um core,
-die at the goal), and its whole sign-off run ends SIGNOFF PASS. The top is
-being laid out on bank run 23's views (top run 29); its last routed database
-before that is top run 27 (commit dd78ae2, on bank run 21's larger views, die
-over the goal), which was not signed off. The top's whole sign-off figures
-below are still top run 25's (commit e58e046, the RTL before 581ac4c, on bank
-run 20's views).
-Records are in [runs/closure.rst](runs/closure.rst). The figures below are
-release 1.0's unless a line names a later run.
+Status at this commit. The design is not signed off; its runs are of commit
+ce2cc9d, whose flow this commit does not change. The bank RTL of commit 581ac4c (bad
+configuration packets discarded, one victim pointer per set) is laid out at
+both levels, each die at its goal. Bank run 23 (`make bank-final` at commit
+ce2cc9d, whose bank flow is that of f46f52d) ends its whole sign-off run
+SIGNOFF PASS. Top run 29 (`make top-final` at ce2cc9d on bank run 23's views)
+ends SIGNOFF FAIL: setup -19.7 ps at SS on 3 endpoints of pair 2's response
+merge is open in `signoff/pending`, and slew fails at two pins (340.9 ps
+against 320 ps). Our own flat timing across both levels fails (setup -35.5
+ps, hold -5.6 ps); the other own checks pass (Open items).
+Records are in [runs/closure.rst](runs/closure.rst), and the figures below
+name their runs.
 
 ## Targets and results
 
-The figures come from release 1.0's run: bank run 17 and top run 17 (commit
-bdd7f4c), one `make signoff` from a fresh clone of that commit with its build
-folder taken over from the runs that built the databases. Bank run 17 is bank
-run 16 (commit b16cc8e, built from an empty build folder) with its second ECO
-and later stages run again. Top run 17 is top run 16's routed database
-(commit b8f2342) with the name fix and the swap ECO of bdd7f4c. The bank flow
-ran at 8 threads, the top at 4 through placement and 8 after it.
-Rows that name bank run 20 come from commit d88fedc: `make bank-final` at 8
-threads from an empty build folder, `signoff run signoff/orris_ic_bank.toml
---record` and the bank's own check targets on its final database. Rows that
-name bank run 21 come from commit 3731be9 (RTL of 581ac4c) in the same way,
-the sign-off run with `-j 6`; rows that name bank run 22 come from commit
-6555715 (fixed core outline) in the same way, and rows that name bank run 23
-from `make bank-final` at commit ce2cc9d on bank run 22's swap-ECO database,
-its second sign-off run (`-j 4 --record`) and the bank's own check targets. Rows that name top run 27 come from commit
-dd78ae2's `make top-final` on bank run 21's views and the own check targets
-named in them; no sign-off run was made on it.
-Rows that name top run 21 come from commit 9a18836's `make top-final` on top
-run 20's global-route database, the whole sign-off run of its final database
-(`signoff run signoff/orris_ic.toml --record` at commit e24eb89, whose
-changes touch only the second ECO, which the final stage does not take) and
-the top's own check targets on it. Rows that name top run 22 come from
-commit 887e0d1's `make top-final` on top run 21's swap-ECO database (second
-ECO at 14 threads, later stages at 8), `signoff run signoff/orris_ic.toml -j
-10 --record` on its final database at 887e0d1, and the top's own check
-targets on it. Rows that name top run 25 come from commit e58e046's `make top-fix` and
-`make top-final` on top run 21's swap-ECO database (second ECO at 14
-threads, later stages at 8), `signoff run
-signoff/orris_ic.toml -j 10 --record` on its final database at e58e046, and
-the top's own check targets on it. The flow at commit 05a07d5 and later
-places the top timing-driven, which no recorded top run has used but the
-placement trial in [runs/closure.rst](runs/closure.rst).
+The figures come from bank run 23 and top run 29 unless a row names another
+run. Bank run 23 is `make bank-final` at commit ce2cc9d on bank run 22's
+swap-ECO database (bank run 22: `make bank-final` of commit 6555715 on the
+fixed core outline), its second whole sign-off run (`signoff run
+signoff/orris_ic_bank.toml -j 4 --record`) and the bank's own check targets
+on its final database. Top run 29 is `make top-final` at ce2cc9d on bank run
+23's views, from the scan stage of commit 6555715 (the same top inputs),
+`signoff run signoff/orris_ic.toml -j 10 --record` on its final database and
+the top's own check targets on it (the test-floor descriptions by
+`scripts/test_description.py` run directly, as `make test-descriptions` runs
+it). The bank flow ran at 8 threads with its route clean-up at 14, the top at
+4 through placement, 14 for detailed routing and the second ECO, and 8 for
+the rest. The bank cells row comes from release 1.0's run (bank run 17,
+commit bdd7f4c) and the placed top row from top run 16 (commit b8f2342).
+The flow places the top timing-driven since commit 05a07d5 (top runs 26 to
+29).
 "Sign-off" figures come from `signoff run --record` at each level
 (`runs/signoff.csv`), "own check" figures from the `make checks` targets on the
 final databases, and "placed" figures from `make top-place`. Timing is at SS
@@ -82,32 +66,32 @@ typical-only arcs, so SRAM paths are estimates.
 | throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 on each pair's own sets, 4.0 on four sequential 4 KB streams that share sets (reset configuration, 20,000 cycles, 0 misses) | bench `test=workload` at commit 581ac4c |
 | hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
 | hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
-| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 25, bank run 20) |
+| TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 29, bank run 23) |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (895 and 351 at the bank, 1,199 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (`make bench` at commit 581ac4c) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
 | bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.6% of it, die 22,604.8 um2 (the goal) | sign-off `size`, `goals`, own check `make layout-bank` (bank run 23) |
-| top outline | channels at most 10 um | top run 25: 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die; top run 27: 449.064 x 548.910 um die (246,496 um2 against the goal of 244,522 um2), grown with bank run 21 | own check `make layout-top` (top run 25), floorplan log (top run 27) |
+| top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die (244,522 um2, the goal) | own check `make layout-top`, sign-off `goals` (top run 29) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
 | bank setup at SS, routed | 0.943 ns in every mode | +5.3 ps in capture, +6.0 ps in func and bist, +222.1 ps in shift | sign-off `slack` (bank run 23) |
 | bank hold | every mode at FF and SS | +3.8 ps worst (FF, func and bist) | sign-off `slack` (bank run 23) |
 | bank slew and clock slew | Liberty and SDC limits | pass (worst 317.4 ps against 320 ps); clock pins 45.9 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 23) |
 | bank DRC, LVS, routing | clean | DRC passes (50 of 247 windows), LVS passes (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 23) |
 | bank clock | inside the top's 595 ps and 100 ps | 245.1 ps mean arrival at the port registers at SS, 19.5 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 23) |
-| top setup and hold, routed | 0.943 ns in every mode | setup -11.0 ps at SS in func, capture, bist and jtag (13 of 11,362 endpoints, 61.5 ps in all, `l2_miss_ready` into `u_miss_arbiter.l2_miss_addr` and `l2_miss_id`), passing in shift and at TT (+79.8 ps) and FF; hold passes at every corner in every mode (+4.3 ps at FF) | sign-off `slack` (top run 25) |
-| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew and capacitance pass in every mode at every corner (worst slew 306.4 ps at SS against 320 ps); clock slew and port skew pass in every mode at every corner | sign-off `electrical`, `clocks` (top run 25) |
-| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes (metal and vias traced to every pin, wells, supplies); routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 25) |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 594.5 ps insertion (top registers) and 77.0 ps skew at SS in every mode; 574.6 ps at the bank registers, 557.8 ps at the SRAMs; FF 398.5 ps and 54.3 ps | own check `make clock-report` (top run 25, bank run 20) |
-| setup and hold, flat across both levels | 0.943 ns in every mode | setup -43.3 ps at SS in func, capture, bist and jtag (185 endpoints, worst from the top's fill stage into bank 0's fill row), passing in shift; hold -1.2 ps at FF in func, bist and jtag (3 endpoints, worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`), passing in shift and capture and at SS | own check `make flat-timing` (top run 25, bank run 20) |
-| SLVT share | at most 35% per level | bank 0.3% of 35,275 cells, top 9.3% of 32,824 cells | own check `make layout-bank` (bank run 23), `scripts/check_layout.tcl` on the top's final database (top run 27) |
+| top setup and hold, routed | 0.943 ns in every mode | setup -19.7 ps at SS in func, capture, bist and jtag (3 of 11,371 endpoints, 26.5 ps in all, bank 3's `lane_rsp_valid[2]` through pair 2's response rows into `g_pair[2].u_response_merge.rsp_data[184]`), passing in shift (+136.6 ps) and at TT (+118.1 ps) and FF; hold passes at every corner in every mode (+5.0 ps at FF) | sign-off `slack` (top run 29) |
+| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew fails at two pins in every mode at every corner (`_18397_/A` and `_18185_/B`, 340.9 ps at SS against 320 ps), capacitance passes; clock slew (48.5 ps at TT) and port skew (15.5 ps at SS, limit 47.15 ps) pass | sign-off `electrical`, `clocks` (top run 29) |
+| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes; routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 29) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 594.9 ps insertion (top registers) and 66.5 ps skew at SS in every mode; 571.1 ps at the bank registers, 554.0 ps at the SRAMs; FF 397.7 ps and 47.5 ps | own check `make clock-report` (top run 29, bank run 23) |
+| setup and hold, flat across both levels | 0.943 ns in every mode | setup -35.5 ps at SS in func, capture, bist and jtag (177 endpoints, worst from the top's fill stage into bank 4's `u_config.code[3]`), passing in shift; hold -5.6 ps at FF in func, bist and jtag (32 endpoints, worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`) and -0.4 ps in shift and capture (1 endpoint), passing at SS | own check `make flat-timing` (top run 29, bank run 23) |
+| SLVT share | at most 35% per level | bank 0.3% of 35,275 cells, top 13.6% of 33,016 cells | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
 | bank IR drop | 1% at 1.25x the heavier load | 0.537% (VDD) and 0.521% (VSS), BIST case 19.7 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 23) |
 | bank IR drop at workload | 0.8% | 0.608% on VDD (4.26 mV), 0.586% on VSS (4.10 mV) | sign-off `ir` (bank run 23) |
 | bank power on the workload | recorded | 46.19 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 23) |
-| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 0.986% (VDD) and 0.714% (VSS) at 1.25x the BIST load (175.3 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.514% and 1.278%; sign-off reads 1.28% on VDD and 1.36% on VSS at workload (388.8 mW) against 1.6% | own check `make ir-top` (top run 25, bank run 20), sign-off `ir` (top run 25) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 23): 16 chains of 379 to 380 flops, 362 lockup latches, one at each chain end and each change of clock branch; top (run 27): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 24 top latches | own check `make layout-bank` (bank run 23), `scripts/check_layout.tcl` on the top's final database (top run 27) |
-| scan-only wire | under 5% of signal wire | bank 4.96% with the scan enable tree counted; top 1.20% with its scan enable tree | own check `make layout-bank` (bank run 23), `scripts/check_layout.tcl` (top run 27) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 379 to 380 flops pass, the traced chains matching doc/test/ as written from bank run 23; top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 27 on bank run 21 | own checks `make gate-shift-bank` (bank run 23), `make gate-shift-top` (top run 27, on bank run 21) |
-| control outputs after reset, four-state | none unknown | bank (run 23): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 23), `make gate-xcheck-top` (top run 25, on bank run 20) |
-| modes closed | func, shift, capture, bist, jtag | bank (run 23): every mode at SS, TT and FF; top (run 25): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift | sign-off (bank run 23, top run 25) |
+| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 1.227% (VDD) and 0.831% (VSS) at 1.25x the BIST load (184.6 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.764% and 1.351%; sign-off reads 1.313% on VDD and 1.395% on VSS at workload (398.0 mW) against 1.6% | own check `make ir-top` (top run 29, bank run 23), sign-off `ir` (top run 29) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 23): 16 chains of 379 to 380 flops, 362 lockup latches, one at each chain end and each change of clock branch; top (run 29): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 30 top latches | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
+| scan-only wire | under 5% of signal wire | bank 4.96% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 379 to 380 flops pass, the traced chains matching doc/test/ as written from bank run 23; top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 29 | own checks `make gate-shift-bank` (bank run 23), `make gate-shift-top` (top run 29) |
+| control outputs after reset, four-state | none unknown | bank (run 23): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 23), `make gate-xcheck-top` (top run 29) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 23): every mode at SS, TT and FF; top (run 29): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift, slew fails at two pins in every mode | sign-off (bank run 23, top run 29) |
 
 ## Documents and RTL
 
@@ -130,12 +114,9 @@ The specification is in [doc/](doc/index.rst): the
 [integration notes](doc/integration.rst), the [review table](doc/design_review.rst)
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 [runs/](runs/index.rst), and the test-floor descriptions are in
-[doc/test/](doc/test). The bank's descriptions there are written from bank
-run 23 (the same as bank run 22's) and the top's from top run 27, which was built on bank run 21, so the
-top's files match neither bank run 23 nor a top built on it: each top chain's
-polarity and the bank segments in it are those of bank run 21 until the top
-is laid out again and `make test-descriptions` is run. `make gate-shift-top`
-was not run against them after the bank's files changed.
+[doc/test/](doc/test). The descriptions there are written from bank run 23
+(the same as bank run 22's) and top run 29, and both shift checks pass
+against them.
 
 ## Building and testing
 
@@ -223,25 +204,28 @@ under Open items. At the bank it reads capture setup -3.3 ps at SS, where
 sign-off reads +5.0 ps; the difference, in capture mode only, has not been
 traced.
 
+On bank run 23 the bank's eight read-backs pass (`make views` targets of the
+bank alone); their timing reads func setup -0.5 ps at SS and hold +0.1 ps at
+FF on the flow's constraints, where sign-off reads +6.0 ps and +3.8 ps. The
+top's views were not written for top run 29.
+
 ## Open items
 
 Every miss of the sign-off command and of our own checks is listed with its
-figure in `signoff/pending`. Figures are from release 1.0's run (bank run 17,
-top run 17, commit bdd7f4c) unless a line names another. Top run 25's whole
-sign-off run passes hold, slew, clock slew, port skew, IR (1.28% on VDD, 1.36%
-on VSS against 1.6%, 388.8 mW), DRC, LVS and routing, which release 1.0
-missed.
+figure in `signoff/pending`. Figures are from bank run 23 and top run 29
+unless a line names another run. Top run 29's whole sign-off run passes hold,
+clock slew, port skew, IR (1.313% on VDD, 1.395% on VSS against 1.6%, 398.0
+mW), DRC, LVS, routing, levels and the die goal.
 The main ones:
 
-- The top's layout on bank run 23 (top run 29) had not ended at this commit. Its last routed database before it is top run 27 on bank run 21, whose die is over the goal; the top's rows of `signoff/pending` still give top run 25's whole sign-off run. The second ECO's delay cell step (commit b1106d9), which took top run 27's `l2_miss_ready` setup from -56.8 ps to +5.3 ps in a probe on its final database, runs for the first time in a routed top in top run 29.
+- Top setup (top run 29): -19.7 ps at SS in func, capture, bist and jtag on 3 of 11,371 endpoints (26.5 ps in all), bank 3's `lane_rsp_valid[2]` through the four rows of pair 2's response merge into `g_pair[2].u_response_merge.rsp_data[184]`, where each row's `AO221x2` drives 115 to 147 ps of wire to the next row's repeater. The second ECO judged its edits at +5.5 ps on the detailed route's wires, and after its whole route the third ECO read -19.7 ps with every cell of the path already SLVT. No stage sizes or adds repeaters after that whole route. Top run 25's miss at `l2_miss_ready` does not appear in top run 29, and its second ECO's delay cell step found no delay cell on a worst path under 20 ps.
+- Top slew (top run 29): two pins over in every mode at every corner, `_18397_/A` and `_18185_/B` at 340.9 ps at SS against 320 ps, the loads of the repeater `wire5814` (`BUFx8`) 160 um north of it. The second ECO read no slew miss before its whole route; the third ECO made the driver SLVT, and its slew step tries no larger size or new repeater.
 - The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
 
-- Top setup (top run 25): -11.0 ps at SS in func, capture, bist and jtag on 13 endpoints, the L2 input `l2_miss_ready` into the miss arbiter's `l2_miss_addr` and `l2_miss_id` registers. Its cause is placement: the select logic that `l2_miss_ready` drives lies 40 to 100 um north of those registers, which the L2 group holds in the south end of the spine, so the path crosses that span twice, and top run 20's placement report already had it at -23.7 ps. Three ECO attempts did not close it: useful skew (top runs 21 to 23, which broke port skew at 61.6 ps against 47.15 ps and the flat clock limits), a slower clock leaf within the flat insertion limit (top run 24, -14.0 ps) and buffers beside the miss arbiter's `OA33x2` gates (top run 25, -11.0 ps). Global placement is timing-driven since commit 05a07d5; its placement trial read +36.7 ps at the worst clk endpoint and no miss arbiter endpoint among the worst 400, but no top run has been routed and signed off on it.
-- Top slew passes since top run 25 (top run 24: `output724/A` at 321.4 ps against 320 ps); the third ECO now swaps a slew miss's driver one flavour faster, which mended that pin on top run 24's database.
-- Top hold passes at every corner since top run 24 (the second ECO's buffers at an 8 ps margin ahead of the whole route); top run 22's miss at the fill stage's spare registers and top run 23's at the skewed registers' scan inputs no longer appear.
+- Top hold passes at every corner since top run 24 (the second ECO's buffers at an 8 ps margin ahead of the whole route; +5.0 ps at FF in top run 29).
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
-- The second ECO now routes the whole top again (0 violations in top runs 22, 24 and 25, 3,096 s, 3,839 s and 3,049 s at 14 threads); net by net its route had ended with 436 violations in top run 21.
-- Flat timing across both levels (top run 25, bank run 20): setup -43.3 ps at SS on 185 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[144]`) into bank 0's fill row register, where the top's own sign-off, which meets the bank at its Liberty view, passes (top run 24: -38.5 ps); the gap has not been traced (`make flat-timing`). Read from the reports only: inside the bank that input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -1.2 ps at FF on 3 endpoints (worst `core_req_addr[168]` into `g_pair[2].u_request_port.copy_a_addr[8]`, then `l2_fill_valid` into `u_fill_stage.spare_valid`), which the top's sign-off passes. The flat clock limits pass since top run 24 (`make clock-report` on top run 25: 594.5 ps and 77.0 ps at SS), after the third ECO's clock buffer swaps and without the useful skew; the 594.5 ps leaves 0.5 ps to the limit.
+- The second ECO now routes the whole top again (0 violations in top runs 22, 24, 25 and 29, 3,096 s, 3,839 s, 3,049 s and 2,616 s for the stage at 14 threads); net by net its route had ended with 436 violations in top run 21.
+- Flat timing across both levels (top run 29, bank run 23): setup -35.5 ps at SS on 177 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[3]`) into bank 4's `u_config.code[3]`, then bank 3's response into pair 2's response merge and the fill stage into bank 4's fill rows, where the top's own sign-off, which meets the bank at its Liberty view, reads -19.7 ps on 3 endpoints; the gap has not been traced (`make flat-timing`). Read from the reports of top run 25 only: inside the bank the fill input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -5.6 ps at FF on 32 endpoints in func, bist and jtag (worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`, then the L2 fill inputs into `u_fill_stage.spare`) and -0.4 ps on 1 endpoint in shift and capture, which the top's sign-off passes. The flat clock limits pass (`make clock-report`: 594.9 ps and 66.5 ps at SS), with 0.1 ps left to the insertion limit.
 - Bank margins at bank run 23 are thin: scan-only wire 4.96% against 5%, utilization 54.6% against 55%, setup +5.3 ps at SS in the at-speed modes and hold +3.8 ps at FF at sign-off.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone with an empty home) passed on ae0050a in about 2,520 s and on b1106d9 in about 2,170 s, each beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
