@@ -204,10 +204,14 @@ under Open items. At the bank it reads capture setup -3.3 ps at SS, where
 sign-off reads +5.0 ps; the difference, in capture mode only, has not been
 traced.
 
-On bank run 23 the bank's eight read-backs pass (`make views` targets of the
-bank alone); their timing reads func setup -0.5 ps at SS and hold +0.1 ps at
-FF on the flow's constraints, where sign-off reads +6.0 ps and +3.8 ps. The
-top's views were not written for top run 29.
+On bank run 23 and top run 29, `make views` passes all 17 read-backs (the
+bank's eight first, then the whole target in 995 s): the abstracts have 1,699
+and 1,894 pins, each timing model has them in OpenROAD and every signal port
+with arcs in OpenSTA. The read-back's timing reads the bank at func setup
+-0.5 ps at SS and hold +0.1 ps at FF on the flow's constraints, where
+sign-off reads +6.0 ps and +3.8 ps, and the top at setup -19.7 ps at SS in
+func, capture, bist and jtag and hold +5.0 ps at FF, as sign-off does, with
+the same two slew misses.
 
 ## Open items
 
@@ -228,7 +232,7 @@ The main ones:
 - Flat timing across both levels (top run 29, bank run 23): setup -35.5 ps at SS on 177 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[3]`) into bank 4's `u_config.code[3]`, then bank 3's response into pair 2's response merge and the fill stage into bank 4's fill rows, where the top's own sign-off, which meets the bank at its Liberty view, reads -19.7 ps on 3 endpoints; the gap has not been traced (`make flat-timing`). Read from the reports of top run 25 only: inside the bank the fill input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -5.6 ps at FF on 32 endpoints in func, bist and jtag (worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`, then the L2 fill inputs into `u_fill_stage.spare`) and -0.4 ps on 1 endpoint in shift and capture, which the top's sign-off passes. The flat clock limits pass (`make clock-report`: 594.9 ps and 66.5 ps at SS), with 0.1 ps left to the insertion limit.
 - Bank margins at bank run 23 are thin: scan-only wire 4.96% against 5%, utilization 54.6% against 55%, setup +5.3 ps at SS in the at-speed modes and hold +3.8 ps at FF at sign-off.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
-- CI (`.ci/run` on a clean clone with an empty home) passed on ae0050a in about 2,520 s and on b1106d9 in about 2,170 s, each beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
+- CI (`.ci/run` on a clean clone with an empty home) passed on c8a7086 in about 1,910 s beside `make views`, on ae0050a in about 2,520 s and on b1106d9 in about 2,170 s, each beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
 - Sign-off's DRC at the top judges a fifth of the die's windows, as the command does for every die of over 36 windows; no setting runs them all.
 - Timing that runs through the SRAMs rests on the kit's typical-only Liberty with a 10% derate, so it is an estimate. The kit has no layout for its SRAM models, so they are empty cells in the GDS.
