@@ -195,8 +195,8 @@ Bank
      - two-beat fill buffer, parity check, SEC-DED encoding, the slot writes
        of a fill
    * - replacement
-     - way mask per domain and a round-robin victim pointer per set (32 of
-       2 bits)
+     - way mask per domain and one allocated bit per way in each set (32 of
+       4 bits)
    * - scrubber
      - one read and correct step per ``SCRUB_INTERVAL`` rotations in slot 0
    * - error injection
@@ -268,15 +268,28 @@ Replacement and the slot table
 
 Each domain has a way mask. The mask limits where the domain's misses are
 allocated, and a lookup hits in any valid way whatever its domain. Each set
-has a 2-bit round-robin pointer to its last victim, shared by all domains. A
-miss takes the first way of its domain's mask after the set's last victim,
-and that way becomes the set's last victim. The victim is chosen when the miss
-is allocated (cycle 5, or cycle 7 for a conversion, in which case the victim
-is the bad way, whatever the requester's mask). A conversion does not move
-the pointer. The pointers reset to the last way, and a set's first miss
-therefore takes the lowest way of the mask. Apart from conversions, a domain
-with an empty mask never allocates, and its misses are answered from the fill
-buffer.
+has one bit per way, set when a miss allocates that way. A miss takes the
+lowest way of its domain's mask whose bit is clear. When every way of the mask
+has its bit set, the miss clears the bits of its mask and takes the mask's
+lowest way. The bits reset to clear. The victim is chosen when the miss is
+allocated, in cycle 8. A conversion (found in cycle 7, allocated in cycle 8)
+takes the bad way, whatever the requester's mask, and changes no bit.
+
+So the allocations in a set that use one mask go round its ways in order.
+When the masks are equal or do not overlap, as with the reset masks or a
+partition of the ways, the lines that the domains of one mask bring into a
+set do not evict each other as long as they fit in that mask's ways: a line
+is replaced only after each other way of its mask has been allocated since,
+and with written fills that takes more lines than the mask has ways. A fill
+that is not written still uses its allocation, so a refetch after a bad fill
+counts as one more. After a ``WAY_MASK`` write the bits set under the old
+masks stay, so this holds in a set from the first time the new mask's bits
+are cleared there. Where masks overlap, one domain's clear also clears the
+shared ways' bits for the other, and the choice guarantees no more than that
+each allocation stays inside the requester's mask and takes a way whose bit is
+clear when its mask has one.
+Apart from conversions, a domain with an empty mask never allocates, and its
+misses are answered from the fill buffer.
 
 The slot table has 16 slots and advances one slot per cycle. Slot 0 belongs to
 the scrubber and slots 5, 10 and 15 to the fill unit. These four are fixed.
@@ -576,9 +589,11 @@ pair can send at most one request per cycle, so the ceiling is 4. Each bank
 can start one lookup per cycle, and the slot table gives every slot to a lane
 whenever the scrubber and the fill unit have nothing to do. Four sequential
 streams load each bank with 4 / 8 = 0.5 lookups per cycle on average. With
-the reset masks, the lines of up to four streams that share a set take
-different ways and do not evict each other, because the set's pointer moves
-each allocation on to the next way.
+masks that are equal or do not overlap, and under which the lines that the
+domains of each mask bring into a set fit in that mask's ways, the lines of up
+to four streams that share a set take different ways and do not evict each
+other, because each allocation takes a way of its mask that has not been
+allocated since the mask's ways were last all used.
 
 The credits decide the rest. A credit is spent in cycle 1 and comes back with
 the take in cycle 8, so it can be spent again 8 cycles after it was last
@@ -593,7 +608,10 @@ The order FIFO has 16 entries, the same as a pair's 8 x 2 credits, so it
 never limits first. The margin between 4 and 3.5 covers misses, scrub steps
 and slot contention when several pairs arrive at one bank together. The
 sustained rate is measured by the ``workload`` bench run, which reads 4.0
-fetches per cycle in the sign-off run of top run 17 (commit bdd7f4c).
+fetches per cycle in the sign-off run of top run 17 (commit bdd7f4c). The
+same run measures four sequential streams on the reset masks and on masks
+that split the ways, from a reset and after other addresses, each against
+3.5 fetches per cycle with no miss in its window.
 
 Floorplan
 =========

@@ -14,6 +14,9 @@ module orris_ic_tb;
   localparam int REQUEST_TIMEOUT = 8000;
   localparam int RUN_CYCLE_LIMIT = 60000;
   localparam real RUN_TIME_LIMIT_NS = 100000.0;
+  // The workload run measures four stream windows of 20,000 cycles
+  localparam int WORKLOAD_CYCLE_LIMIT = 120000;
+  localparam real WORKLOAD_TIME_LIMIT_NS = 200000.0;
   localparam int SCRUB_LONG_CYCLE_LIMIT = 290000;
   localparam real SCRUB_LONG_TIME_LIMIT_NS = 290000.0;
   localparam int BIST_SETTLE = 64;
@@ -776,13 +779,58 @@ module orris_ic_tb;
     step_cycles(32);
   endtask
 
-  // Sustained hits from all pairs and domains
-  task automatic test_workload();
+  // A random multiple of 64 KB
+  function automatic logic [39:0] stream_base();
     logic [39:0] base;
+    base = 40'(choice.next());
+    base[15:0] = '0;
+    return base;
+  endfunction
+
+  // Pair p fetches in domain p a sequential 4 KB stream (128 words, 64 lines) from bases[p], starting 4p
+  // words in, over and over, with L2 latency 5 to 30. Warm up until every word has been fetched twice,
+  // then measure 20,000 cycles: at least the required rate, and no miss, since every line has been
+  // fetched.
+  task automatic measure_streams(input logic [39:0] bases[PAIRS], input string what);
     longint window_start;
     longint responses_start;
     int misses_start;
     real rate;
+    l2.latency_min = 5;
+    l2.latency_max = 30;
+    for (int p = 0; p < PAIRS; p++) begin
+      stream_list[p].delete();
+      for (int k = 0; k < 128; k++) begin
+        stream_list[p].push_back(bases[p] + 40'(32 * ((4 * p + k) % 128)));
+      end
+    end
+    warm_up_streams();
+    window_start = cycle;
+    responses_start = response_total;
+    misses_start = l2.misses;
+    step_cycles(STREAM_WINDOW_CYCLES);
+    rate = real'(response_total - responses_start) / real'(cycle - window_start);
+    stop_streams();
+    wait_quiet(2000, {what, " drain"});
+    $display("FIGURE %s_fetches_per_cycle %0.3f", what, rate);
+    $display("FIGURE %s_window_misses %0d", what, l2.misses - misses_start);
+    if (rate < FETCH_RATE_LIMIT) begin
+      fail($sformatf("%s: fetches_per_cycle %0.3f below %0.1f, %0d misses in %0d cycles", what, rate,
+                     FETCH_RATE_LIMIT, l2.misses - misses_start, STREAM_WINDOW_CYCLES));
+    end
+    expect_misses(misses_start, 0, {what, " window"});
+  endtask
+
+  // Sustained hits from all pairs and domains
+  task automatic test_workload();
+    logic [39:0] base;
+    logic [39:0] bases[PAIRS];
+    longint window_start;
+    longint responses_start;
+    int misses_start;
+    real rate;
+    run_cycle_limit = WORKLOAD_CYCLE_LIMIT;
+    run_time_limit_ns = WORKLOAD_TIME_LIMIT_NS;
     power_on();
     for (int p = 0; p < PAIRS; p++) begin
       stream_list[p] = workload_list(p, 26'h100);
@@ -816,32 +864,40 @@ module orris_ic_tb;
     end
 
     // Four sequential streams on the reset configuration, as in the specification's Throughput section.
-    // Pair p fetches in domain p a 4 KB stream (128 words, 64 lines) from B_p + p x 8 KB, with B_p a
-    // random multiple of 64 KB, starting 4p words in. Streams 0 and 2 then share sets 0 to 7 of every
-    // bank and streams 1 and 3 sets 16 to 23, two lines to a set of four ways. Warm up until every word
-    // has been fetched twice, then measure.
+    // B_p + p x 8 KB, with B_p a random multiple of 64 KB: streams 0 and 2 then share sets 0 to 7 of
+    // every bank and streams 1 and 3 sets 16 to 23, two lines to a set of four ways.
     for (int p = 0; p < PAIRS; p++) begin
-      base = 40'(choice.next());
-      base[15:0] = '0;
-      base = base + 40'(p * 8192);
-      stream_list[p].delete();
-      for (int k = 0; k < 128; k++) begin
-        stream_list[p].push_back(base + 40'(32 * ((4 * p + k) % 128)));
-      end
+      bases[p] = stream_base() + 40'(p * 8192);
     end
-    warm_up_streams();
-    window_start = cycle;
-    responses_start = response_total;
-    misses_start = l2.misses;
-    step_cycles(STREAM_WINDOW_CYCLES);
-    rate = real'(response_total - responses_start) / real'(cycle - window_start);
-    stop_streams();
-    wait_quiet(2000, "stream drain");
-    $display("FIGURE stream_fetches_per_cycle %0.3f", rate);
-    $display("FIGURE stream_window_misses %0d", l2.misses - misses_start);
-    if (rate < FETCH_RATE_LIMIT) begin
-      fail($sformatf("four sequential streams: fetches_per_cycle %0.3f below %0.1f, %0d misses in %0d cycles",
-                     rate, FETCH_RATE_LIMIT, l2.misses - misses_start, STREAM_WINDOW_CYCLES));
+    measure_streams(bases, "stream");
+
+    // The same streams on masks that split the ways, domains 0 and 2 on ways 0 and 1 and domains 1 and 3
+    // on ways 2 and 3, from B_p alone: all four streams use sets 0 to 7 of every bank, two lines to a
+    // set in ways 0 and 1 and two in ways 2 and 3. Measured from a reset, and again from a reset after
+    // each pair has first streamed 16 KB of other addresses in its domain for 6,000 cycles.
+    for (int start = 0; start < 2; start++) begin
+      power_on();
+      send_config(0, way_mask_packet(1'b1, 8'h03, 8'h0c, 8'h03, 8'h0c));
+      step_cycles(50);
+      if (start == 1) begin
+        for (int p = 0; p < PAIRS; p++) begin
+          base = stream_base();
+          stream_list[p].delete();
+          for (int k = 0; k < 512; k++) begin
+            stream_list[p].push_back(base + 40'(32 * k));
+          end
+          stream_domain[p] = p;
+          stream_index[p] = 0;
+          stream_mode[p] = STREAM_IN_ORDER;
+        end
+        step_cycles(6000);
+        stop_streams();
+        wait_quiet(2000, "other addresses");
+      end
+      for (int p = 0; p < PAIRS; p++) begin
+        bases[p] = stream_base();
+      end
+      measure_streams(bases, (start == 0) ? "split_stream" : "split_stream_after_other");
     end
   endtask
 
@@ -1814,6 +1870,81 @@ module orris_ic_tb;
     // domain 0 and Y from pair 2 in domain 2, each fetch after the previous response: eight misses in
     // the first round and none in the four after it. Then the same with fresh lines and Y in domain 0.
     send_config(0, scrub_packet(1'b1, 16'd0));
+
+    // Lines that fit in their domain's ways stay when the masks split the ways: domains 0 and 1 on ways 0
+    // and 1, domains 2 and 3 on ways 2 and 3. In bank 1, each of sets 0 to 3 gets X and X' from pair 0 in
+    // domain 0 and Y and Y' from pair 2 in domain 2, fetched X, Y, X', Y' set by set, each after the
+    // previous response, with L2 latency 0 to 10: sixteen misses in the first round and none in the
+    // four after it.
+    send_config(0, way_mask_packet(1'b1, 8'h03, 8'h03, 8'h0c, 8'h0c));
+    step_cycles(50);
+    l2.latency_min = 0;
+    l2.latency_max = 10;
+    set_x.delete();
+    set_y.delete();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        set_x.push_back(fresh_address(1, s, 1'b0));
+        set_y.push_back(fresh_address(1, s, 1'b0));
+      end
+    end
+    for (int round = 0; round < 5; round++) begin
+      misses_before = l2.misses;
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          single.delete();
+          single.push_back(set_x[2 * s + k]);
+          fetch_all(0, single, 0);
+          single.delete();
+          single.push_back(set_y[2 * s + k]);
+          fetch_all(2, single, 2);
+        end
+      end
+      expect_misses(misses_before, (round == 0) ? 16 : 0,
+                    $sformatf("four lines in each of four sets on split masks, round %0d", round + 1));
+    end
+    l2.latency_min = 6;
+    l2.latency_max = 30;
+
+    // Overlapping masks, in a set with no allocation since the reset: domain 1 on ways 0 and 1, domain 0
+    // on all four. In bank 0, set 4, domain 1 brings in A (way 0), domain 0 brings in B (way 1) and C
+    // (way 2, the lowest way not yet allocated), and A then still hits.
+    send_config(0, way_mask_packet(1'b1, 8'h0f, 8'h03, 8'h0c, 8'h0c));
+    step_cycles(50);
+    set_x.delete();
+    for (int k = 0; k < 3; k++) begin
+      set_x.push_back(fresh_address(0, 4, 1'b0));
+    end
+    misses_before = l2.misses;
+    for (int k = 0; k < 4; k++) begin
+      single.delete();
+      single.push_back(set_x[k % 3]);
+      fetch_all((k % 3 == 0) ? 1 : 0, single, (k % 3 == 0) ? 1 : 0);
+    end
+    expect_misses(misses_before, 3, "overlapping masks: A, B and C miss once, then A hits");
+    send_config(0, way_mask_packet(1'b1, 8'hff, 8'hff, 8'hff, 8'hff));
+    step_cycles(50);
+
+    // Every set of every bank keeps what it allocates: two fresh lines in each, fetched by all pairs at
+    // once, miss once and then both hit.
+    set_x.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          set_x.push_back(fresh_address(b, s, k[0]));
+        end
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      misses_before = l2.misses;
+      foreach (set_x[i]) begin
+        fetch(i % PAIRS, set_x[i], i % DOMAINS);
+      end
+      wait_quiet(8000, "two lines in every set");
+      expect_misses(misses_before, (round == 0) ? set_x.size() : 0,
+                    $sformatf("two lines in every set of every bank, round %0d", round + 1));
+    end
+
     for (int variant = 0; variant < 2; variant++) begin
       set_x.delete();
       set_y.delete();

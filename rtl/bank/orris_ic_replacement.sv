@@ -1,7 +1,8 @@
-// Victim choice: one round-robin pointer per set, shared by the domains. A miss takes
-// the first way of its domain's mask after the set's last victim, so lines that fit in
-// the ways that their set allows do not evict each other, and the masks still keep
-// each domain's allocations inside its own ways.
+// Victim choice: each set keeps one bit per way, set when a miss allocates that way. A miss
+// takes the lowest way of its domain's mask whose bit is clear. When every way of the mask has
+// its bit set, the miss clears the bits of the mask and takes the mask's lowest way. So a
+// domain's allocations stay inside its mask and go round the mask's ways in order, and lines
+// that fit in the ways of their domain's mask do not evict each other.
 
 module orris_ic_replacement
   import orris_ic_pkg::*;
@@ -18,41 +19,39 @@ module orris_ic_replacement
   output logic                         has_way
 );
 
-  localparam int WAY_WIDTH = $clog2(WAYS);
-
-  logic [WAY_WIDTH-1:0] last [SETS];
-  logic [WAY_WIDTH-1:0] previous;
-  logic [WAYS-1:0]      mask;
-  logic [WAY_WIDTH-1:0] victim_index;
+  logic [WAYS-1:0] used [SETS];
+  logic [WAYS-1:0] mask;
+  logic [WAYS-1:0] open_ways;
+  logic [WAYS-1:0] candidates;
+  logic [WAYS-1:0] used_next;
 
   assign mask = way_mask[domain*WAYS +: WAYS];
   assign has_way = |mask;
-  assign previous = last[set];
+  assign open_ways = mask & ~used[set];
+  assign candidates = (|open_ways) ? open_ways : mask;
 
-  // First way of the mask after the set's last victim
+  // Lowest candidate way
   always_comb begin
     logic found;
     found = 1'b0;
     victim = '0;
-    victim_index = '0;
-    for (int step = 1; step <= WAYS; step++) begin
-      logic [WAY_WIDTH-1:0] way;
-      way = WAY_WIDTH'((int'(previous) + step) % WAYS);
-      if (!found && mask[way]) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (!found && candidates[way]) begin
         found = 1'b1;
         victim[way] = 1'b1;
-        victim_index = way;
       end
     end
   end
 
+  assign used_next = ((|open_ways) ? used[set] : (used[set] & ~mask)) | victim;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < SETS; index++) begin
-        last[index] <= WAY_WIDTH'(WAYS - 1);
+        used[index] <= '0;
       end
     end else if (advance && has_way) begin
-      last[set] <= victim_index;
+      used[set] <= used_next;
     end
   end
 

@@ -25,9 +25,11 @@ of commit bdd7f4c (bank run 17 and top run 17). The RTL and flow have moved on
 since (see Documents and RTL, and [runs/closure.rst](runs/closure.rst)).
 
 Status at this commit. The design is not signed off; its runs are of commit
-ce2cc9d, whose flow this commit does not change. The bank RTL of commit 581ac4c (bad
-configuration packets discarded, one victim pointer per set) is laid out at
-both levels, each die at its goal. Bank run 23 (`make bank-final` at commit
+ce2cc9d, whose flow this commit does not change. This commit changes the
+bank's victim choice (see Documents and RTL), and no layout of it has been
+signed off yet: the runs below lay out the bank RTL of commit 581ac4c (bad
+configuration packets discarded, one victim pointer per set) at both levels,
+each die at its goal. Bank run 23 (`make bank-final` at commit
 ce2cc9d, whose bank flow is that of f46f52d) ends its whole sign-off run
 SIGNOFF PASS. Top run 29 (`make top-final` at ce2cc9d on bank run 23's views)
 ends SIGNOFF FAIL: setup -19.7 ps at SS on 3 endpoints of pair 2's response
@@ -63,11 +65,11 @@ typical-only arcs, so SRAM paths are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 on each pair's own sets, 4.0 on four sequential 4 KB streams that share sets (reset configuration, 20,000 cycles, 0 misses) | bench `test=workload` at commit 581ac4c |
+| throughput, all four domains active | at least 3.5 fetches per cycle | 4.0 on each pair's own sets; 4.0 with 0 misses in 20,000 cycles on four sequential 4 KB streams that share sets, on the reset masks, on masks that split the ways from a reset, and on those masks after 16 KB of other addresses | bench `test=workload` (sign-off `bench` at each level, at the commit that changed the victim choice) |
 | hit latency without contention | at most 12 cycles | 12 | bench, worst of all runs |
 | hit latency under load | at most 28 cycles | 14 | bench, worst of all runs |
 | TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 29, bank run 23) |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (895 and 351 at the bank, 1,199 and 517 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (`make bench` at commit 581ac4c) |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (892 and 353 at the bank, 1,196 and 519 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (`signoff run --only lock,design,bench,coverage,mutants -j 4` at each level, at the commit that changed the victim choice) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
 | bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.6% of it, die 22,604.8 um2 (the goal) | sign-off `size`, `goals`, own check `make layout-bank` (bank run 23) |
 | top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die (244,522 um2, the goal) | own check `make layout-top`, sign-off `goals` (top run 29) |
@@ -103,8 +105,16 @@ faults that bench cases found, each case failing before the change: a
 configuration packet with `l2_fill_error` set or a parity error was applied,
 and the victim pointer, one per domain for the whole bank, made lines that fit
 in their set evict each other (four sequential streams reached 1.3 fetches
-per cycle). The bank now checks the packet in its fill buffer's row 0 and
-keeps one round-robin pointer per set. The top's response misses, which had pointed at the RTL, came from its
+per cycle). The bank checks the packet in its fill buffer's row 0. The
+per-set pointer of 581ac4c still let lines that fit in their domain's ways
+evict each other when the masks split the ways, since another domain's
+allocation moved the pointer into ways the requester could not use (on its
+RTL the bench's split-mask case misses all 16 lines in every round, and the
+split-mask streams miss 163 times in their window). Each set now keeps one
+allocated bit per way, and a miss takes the lowest way of its mask whose bit
+is clear, clearing its mask's bits when all are set, so the allocations of
+one mask go round its ways in order (specification, Replacement and the slot
+table). The top's response misses, which had pointed at the RTL, came from its
 placement reading the placed bank's views and from the drive of the row steps,
 and both are the flow's to fix ([runs/top_placement.rst](runs/top_placement.rst)). Later RTL changes need
 a reason from a report, a review finding or a failing test.
