@@ -71,7 +71,8 @@ $(eval $(call bank_stamp,9_route,$(BANK_LATE) flow/common/detail_route.tcl,$(BAN
 $(eval $(call bank_stamp,9_eco,$(BANK_LATE) flow/common/extract.tcl flow/common/eco.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_fix,$(BANK_LATE) flow/common/eco_route.tcl flow/common/eco_upsize.tcl $(BANK_ECO_EDITS),$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,9_clean,$(BANK_LATE) flow/common/route_clean.tcl,$(BANK_CLEAN_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
-$(eval $(call bank_stamp,10_final,$(BANK_LATE) flow/common/final.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,9_slew,$(BANK_LATE) flow/common/extract.tcl flow/common/eco_route.tcl flow/common/eco_upsize.tcl flow/common/eco_slew.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
+$(eval $(call bank_stamp,10_final,$(BANK_LATE) flow/common/final.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS) from-9_slew))
 $(eval $(call bank_stamp,10_final_gds,flow/common/gds.mk,$(BANK_ECO_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,views_place,$(BANK_COMMON) flow/common/views.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_VT) $(BANK_TOOLS)))
 $(eval $(call bank_stamp,views,$(BANK_LATE) flow/common/views.tcl flow/common/mode_sdc.tcl,$(BANK_THREADS) $(BANK_DONT_USE) $(BANK_ECO_VT) $(BANK_TOOLS)))
@@ -129,8 +130,8 @@ $(BANK_BUILD)/8_grt.odb: $(BANK_BUILD)/8_grt.hash $(BANK_BUILD)/7_cts.odb
 $(BANK_BUILD)/9_route.odb: $(BANK_BUILD)/9_route.hash $(BANK_BUILD)/8_grt.odb
 	$(call bank_run,9_route,flow/common/detail_route.tcl,FLOW_PREVIOUS=8_grt FLOW_STAGE=9_route)
 
-$(BANK_BUILD)/10_final.odb: $(BANK_BUILD)/10_final.hash $(BANK_BUILD)/9_clean.odb
-	$(call bank_run,10_final,flow/common/final.tcl,FLOW_PREVIOUS=9_clean FLOW_STAGE=10_final FLOW_VT="$(BANK_ECO_VT)")
+$(BANK_BUILD)/10_final.odb: $(BANK_BUILD)/10_final.hash $(BANK_BUILD)/9_slew.odb
+	$(call bank_run,10_final,flow/common/final.tcl,FLOW_PREVIOUS=9_slew FLOW_STAGE=10_final FLOW_VT="$(BANK_ECO_VT)")
 
 # The first ECO swaps threshold flavours against the extracted parasitics of the
 # routed database. The second ECO and the final stage follow it.
@@ -150,6 +151,13 @@ $(BANK_BUILD)/9_fix.odb: $(BANK_BUILD)/9_fix.hash $(BANK_BUILD)/9_eco.odb
 # wires beside them; the whole bank is then routed again (route_clean.tcl).
 $(BANK_BUILD)/9_clean.odb: $(BANK_BUILD)/9_clean.hash $(BANK_BUILD)/9_fix.odb
 	$(call bank_run,9_clean,flow/common/route_clean.tcl,FLOW_THREADS=$(BANK_CLEAN_THREADS) FLOW_PREVIOUS=9_fix FLOW_STAGE=9_clean FLOW_VT="$(BANK_ECO_VT)" FLOW_ROUTE_REPORT=9_fix_drc.rpt)
+
+# The third ECO takes the drivers of pins still over their slew limit on the
+# final wires one size up (eco_slew.tcl), with their nets routed again.
+$(BANK_BUILD)/9_slew.odb: $(BANK_BUILD)/9_slew.hash $(BANK_BUILD)/9_clean.odb
+	$(call bank_run,9_slew_extract,flow/common/extract.tcl,FLOW_PREVIOUS=9_clean FLOW_STAGE=9_slew FLOW_VT="$(BANK_ECO_VT)")
+	$(call bank_run,9_slew,flow/common/eco_route.tcl,FLOW_PREVIOUS=9_clean FLOW_STAGE=9_slew FLOW_VT="$(BANK_ECO_VT)" FLOW_SPEF=$(BANK_BUILD)/9_slew_before.spef \
+	  FLOW_ECO_EDITS=flow/common/eco_slew.tcl)
 
 $(BANK_BUILD)/10_final.gds: $(BANK_BUILD)/10_final_gds.hash $(BANK_BUILD)/10_final.odb
 	$(call gds_stream,$(BANK_BUILD),orris_ic_bank,10_final,$(BANK_ECO_VT),,)
