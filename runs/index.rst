@@ -556,6 +556,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (sign-off, 495 of 2,475 windows)
      - 4,844.4 (sign-off)
      - :doc:`closure`
+   * - bank 24: RTL of 4927ae0 (allocated bit per way), ``make bank-final`` from an empty build folder, flow of ce2cc9d and third ECO of 7712f5b, 8 threads
+     - final; sign-off run recorded, SIGNOFF FAIL on rtl and clock slew
+     - +10.1 (sign-off, func SS); shift +210.1
+     - 0
+     - 0
+     - +0.3 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,360.9 (sign-off)
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

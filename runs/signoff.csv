@@ -22,23 +22,27 @@ orris_ic,synth_cells,19763
 orris_ic,timed_endpoints,66923
 orris_ic,wire_length_um,1.65847e+06
 orris_ic_bank,bench_bist_cycles,1442
-orris_ic_bank,bench_cycles,24507
+orris_ic_bank,bench_cycles,73098
 orris_ic_bank,bench_fetches_per_cycle,4
 orris_ic_bank,bench_hit_latency_idle_cycles,12
 orris_ic_bank,bench_hit_latency_loaded_cycles,1
+orris_ic_bank,bench_split_stream_after_other_fetches_per_cycle,4
+orris_ic_bank,bench_split_stream_after_other_window_misses,0
+orris_ic_bank,bench_split_stream_fetches_per_cycle,4
+orris_ic_bank,bench_split_stream_window_misses,0
 orris_ic_bank,bench_stream_fetches_per_cycle,4
 orris_ic_bank,bench_stream_window_misses,0
 orris_ic_bank,bench_window_end_ns,3146.8
 orris_ic_bank,bench_window_start_ns,1215.5
-orris_ic_bank,cell_area_um2,5169.41
+orris_ic_bank,cell_area_um2,5360.93
 orris_ic_bank,core_area_um2,21947
 orris_ic_bank,die_area_um2,22604.8
 orris_ic_bank,excepted_endpoints,0
 orris_ic_bank,exceptions,8
-orris_ic_bank,hold_slack_ns,0.003805
+orris_ic_bank,hold_slack_ns,0.000269
 orris_ic_bank,period_ns,0.943
-orris_ic_bank,power_mw,46.1883
-orris_ic_bank,setup_slack_ns,0.005338
-orris_ic_bank,synth_cells,31318
-orris_ic_bank,timed_endpoints,66619
-orris_ic_bank,wire_length_um,400076
+orris_ic_bank,power_mw,46.8421
+orris_ic_bank,setup_slack_ns,0.010105
+orris_ic_bank,synth_cells,32454
+orris_ic_bank,timed_endpoints,67295
+orris_ic_bank,wire_length_um,414625

@@ -11,47 +11,50 @@ four banks.
 
 ![Routed bank](doc/layout/orris_ic_bank.png)
 
-The routed bank (`orris_ic_bank`, 183.6 x 123.1 um die in bank run 23): data
+The routed bank (`orris_ic_bank`, 183.6 x 123.1 um die in bank run 24): data
 SRAMs in two columns at the west side facing a 25.92 um channel, tag and check
 SRAMs beside the inner column, the four lane output queues (orange, green,
 red, purple) by the signal ports on the east edge that faces the spine;
 fillers and decaps are drawn grey. The routed top (`orris_ic`, 447.2 x 546.8
 um die in top run 29) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
 Both are drawn by `scripts/layout_picture.py` from the final databases (bank
-run 23, top run 29).
+run 24, top run 29).
 
 Release 1.0 is tag v1.0 (commit 330865d), whose flow and databases are those
 of commit bdd7f4c (bank run 17 and top run 17). The RTL and flow have moved on
 since (see Documents and RTL, and [runs/closure.rst](runs/closure.rst)).
 
-Status at this commit. The design is not signed off; its runs are of commit
-ce2cc9d, whose flow this commit does not change. This commit changes the
-bank's victim choice (see Documents and RTL), and no layout of it has been
-signed off yet: the runs below lay out the bank RTL of commit 581ac4c (bad
-configuration packets discarded, one victim pointer per set) at both levels,
-each die at its goal. Bank run 23 (`make bank-final` at commit
-ce2cc9d, whose bank flow is that of f46f52d) ends its whole sign-off run
-SIGNOFF PASS. Top run 29 (`make top-final` at ce2cc9d on bank run 23's views)
-ends SIGNOFF FAIL: setup -19.7 ps at SS on 3 endpoints of pair 2's response
-merge is open in `signoff/pending`, and slew fails at two pins (340.9 ps
-against 320 ps). Our own flat timing across both levels fails (setup -35.5
-ps, hold -5.6 ps); the other own checks pass (Open items).
+Status at this commit. The design is not signed off. The bank RTL of commit
+4927ae0 (one allocated bit per way in each set for the victim choice) is laid
+out at the bank in bank run 24 (`make bank-final` from an empty build folder
+with the flow of 7712f5b, which this commit does not change), its die at the
+goal. Its whole sign-off run ends SIGNOFF FAIL on two checks, both open in
+`signoff/pending`: `rtl` leaves 267 RTL registers without a partner in the
+netlist, so 2,748 register next states are not proved (equiv and gatesim
+pass), and one clock leaf reaches 71.8 ps of slew at TT against 60 ps. Our
+own `make layout-bank` fails on utilization (55.5% against 52% +- 3); the
+bank's other own checks pass. The top has not been laid out on bank run 24
+and signed off: the top rows below are of top run 29, on bank run 23's
+views of the RTL of 581ac4c, which ended SIGNOFF FAIL (setup -19.7 ps at SS
+on 3 endpoints, slew over at two pins), with flat timing failing (setup
+-35.5 ps, hold -5.6 ps). Top run 30, `make top-final` on bank run 24's views,
+was started and is recorded as far as it ran (Open items).
 Records are in [runs/closure.rst](runs/closure.rst), and the figures below
 name their runs.
 
 ## Targets and results
 
-The figures come from bank run 23 and top run 29 unless a row names another
-run. Bank run 23 is `make bank-final` at commit ce2cc9d on bank run 22's
-swap-ECO database (bank run 22: `make bank-final` of commit 6555715 on the
-fixed core outline), its second whole sign-off run (`signoff run
+The figures come from bank run 24 and top run 29 unless a row names another
+run. Bank run 24 is `make bank-final` of the RTL of 4927ae0 from an empty
+build folder (flow of ce2cc9d, then of 7712f5b for its third ECO and the
+stages after it), its whole sign-off run (`signoff run
 signoff/orris_ic_bank.toml -j 4 --record`) and the bank's own check targets
 on its final database. Top run 29 is `make top-final` at ce2cc9d on bank run
-23's views, from the scan stage of commit 6555715 (the same top inputs),
+23's views (the bank RTL of 581ac4c), from the scan stage of commit 6555715,
 `signoff run signoff/orris_ic.toml -j 10 --record` on its final database and
 the top's own check targets on it (the test-floor descriptions by
 `scripts/test_description.py` run directly, as `make test-descriptions` runs
-it). The bank flow ran at 8 threads with its route clean-up at 14, the top at
+it). The bank flow ran at 8 threads, the top at
 4 through placement, 14 for detailed routing and the second ECO, and 8 for
 the rest. The bank cells row comes from release 1.0's run (bank run 17,
 commit bdd7f4c) and the placed top row from top run 16 (commit b8f2342).
@@ -71,29 +74,29 @@ typical-only arcs, so SRAM paths are estimates.
 | TAP-started BIST over all 96 SRAMs | under 20,000 cycles | 1,442 cycles on the final netlists of both levels | own check `make gate-bist` (top run 29, bank run 23) |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | bench items 15 of 15 (bank) and 16 of 16 (top), 100% of lines and branches at both levels (892 and 353 at the bank, 1,196 and 519 at the top); mutants 30 of 30 and control 18 of 20 at the bank, 30 of 30 and control 19 of 20 at the top (survivors under Open items) | sign-off `bench`, `coverage`, `mutants` (`signoff run --only lock,design,bench,coverage,mutants -j 4` at each level, at the commit that changed the victim choice) |
 | bank cells | 21,000 estimated, 12 SRAMs | 28,894 logic cells at synthesis, 34,825 placed with taps, 12 SRAMs | sign-off `size`, `placement` (bank run 17) |
-| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), 54.6% of it, die 22,604.8 um2 (the goal) | sign-off `size`, `goals`, own check `make layout-bank` (bank run 23) |
+| bank outline | 1.5:1 at 52% | 181.44 x 120.96 um core (1.500), die 22,604.8 um2 (the goal); cells and SRAMs fill 55.5% of the core, over our own check's 52% +- 3 (Open items) | sign-off `size`, `goals`, own check `make layout-bank` (bank run 24) |
 | top outline | channels at most 10 um | 8.02 um widest channel, 80 um spine, 447.228 x 546.750 um die (244,522 um2, the goal) | own check `make layout-top`, sign-off `goals` (top run 29) |
 | top setup at SS, placed | 0.943 ns | WNS -30.9 ps, ideal clocks against the routed bank's views | `make top-place` (top run 16) |
-| bank setup at SS, routed | 0.943 ns in every mode | +5.3 ps in capture, +6.0 ps in func and bist, +222.1 ps in shift | sign-off `slack` (bank run 23) |
-| bank hold | every mode at FF and SS | +3.8 ps worst (FF, func and bist) | sign-off `slack` (bank run 23) |
-| bank slew and clock slew | Liberty and SDC limits | pass (worst 317.4 ps against 320 ps); clock pins 45.9 ps at TT (limit 60) | sign-off `electrical`, `clocks` (bank run 23) |
-| bank DRC, LVS, routing | clean | DRC passes (50 of 247 windows), LVS passes (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 23) |
-| bank clock | inside the top's 595 ps and 100 ps | 245.1 ps mean arrival at the port registers at SS, 19.5 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 23) |
+| bank setup at SS, routed | 0.943 ns in every mode | +10.1 ps in func and bist, +10.2 ps in capture, +210.1 ps in shift | sign-off `slack` (bank run 24) |
+| bank hold | every mode at FF and SS | +0.3 ps worst (FF, shift and capture) | sign-off `slack` (bank run 24) |
+| bank slew and clock slew | Liberty and SDC limits | slew passes (worst 316.6 ps against 320 ps); clock slew fails, 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins of one leaf | sign-off `electrical`, `clocks` (bank run 24) |
+| bank DRC, LVS, routing | clean | DRC passes (0 violations), LVS passes (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 24) |
+| bank clock | inside the top's 595 ps and 100 ps | 245.9 ps mean arrival at the port registers at SS, 38.2 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 24) |
 | top setup and hold, routed | 0.943 ns in every mode | setup -19.7 ps at SS in func, capture, bist and jtag (3 of 11,371 endpoints, 26.5 ps in all, bank 3's `lane_rsp_valid[2]` through pair 2's response rows into `g_pair[2].u_response_merge.rsp_data[184]`), passing in shift (+136.6 ps) and at TT (+118.1 ps) and FF; hold passes at every corner in every mode (+5.0 ps at FF) | sign-off `slack` (top run 29) |
 | top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew fails at two pins in every mode at every corner (`_18397_/A` and `_18185_/B`, 340.9 ps at SS against 320 ps), capacitance passes; clock slew (48.5 ps at TT) and port skew (15.5 ps at SS, limit 47.15 ps) pass | sign-off `electrical`, `clocks` (top run 29) |
 | top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes; routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 29) |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 594.9 ps insertion (top registers) and 66.5 ps skew at SS in every mode; 571.1 ps at the bank registers, 554.0 ps at the SRAMs; FF 397.7 ps and 47.5 ps | own check `make clock-report` (top run 29, bank run 23) |
 | setup and hold, flat across both levels | 0.943 ns in every mode | setup -35.5 ps at SS in func, capture, bist and jtag (177 endpoints, worst from the top's fill stage into bank 4's `u_config.code[3]`), passing in shift; hold -5.6 ps at FF in func, bist and jtag (32 endpoints, worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`) and -0.4 ps in shift and capture (1 endpoint), passing at SS | own check `make flat-timing` (top run 29, bank run 23) |
-| SLVT share | at most 35% per level | bank 0.3% of 35,275 cells, top 13.6% of 33,016 cells | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
-| bank IR drop | 1% at 1.25x the heavier load | 0.537% (VDD) and 0.521% (VSS), BIST case 19.7 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 23) |
-| bank IR drop at workload | 0.8% | 0.608% on VDD (4.26 mV), 0.586% on VSS (4.10 mV) | sign-off `ir` (bank run 23) |
-| bank power on the workload | recorded | 46.19 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 23) |
+| SLVT share | at most 35% per level | bank 0.8% of 36,653 cells, top 13.6% of 33,016 cells | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
+| bank IR drop | 1% at 1.25x the heavier load | 0.594% (VDD) and 0.597% (VSS), BIST case 20.2 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 24) |
+| bank IR drop at workload | 0.8% | 0.608% on VDD (4.25 mV), 0.586% on VSS (4.10 mV) | sign-off `ir` (bank run 24) |
+| bank power on the workload | recorded | 46.84 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 24) |
 | top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 1.227% (VDD) and 0.831% (VSS) at 1.25x the BIST load (184.6 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.764% and 1.351%; sign-off reads 1.313% on VDD and 1.395% on VSS at workload (398.0 mW) against 1.6% | own check `make ir-top` (top run 29, bank run 23), sign-off `ir` (top run 29) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 23): 16 chains of 379 to 380 flops, 362 lockup latches, one at each chain end and each change of clock branch; top (run 29): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 30 top latches | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
-| scan-only wire | under 5% of signal wire | bank 4.96% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 23), `make layout-top` (top run 29) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 379 to 380 flops pass, the traced chains matching doc/test/ as written from bank run 23; top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 29 | own checks `make gate-shift-bank` (bank run 23), `make gate-shift-top` (top run 29) |
-| control outputs after reset, four-state | none unknown | bank (run 23): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 23), `make gate-xcheck-top` (top run 29) |
-| modes closed | func, shift, capture, bist, jtag | bank (run 23): every mode at SS, TT and FF; top (run 29): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift, slew fails at two pins in every mode | sign-off (bank run 23, top run 29) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 24): 16 chains of 383 to 384 flops, 387 lockup latches, one at each chain end and each change of clock branch; top (run 29): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 30 top latches | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
+| scan-only wire | under 5% of signal wire | bank 4.81% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 383 to 384 flops pass (640 shift cycles), the traced chains matching doc/test/ as written from bank run 24; top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 29 | own checks `make gate-shift-bank` (bank run 24), `make gate-shift-top` (top run 29) |
+| control outputs after reset, four-state | none unknown | bank (run 24): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 24), `make gate-xcheck-top` (top run 29) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 24): setup, hold and slew pass in every mode at SS, TT and FF, clock slew fails at TT in every mode; top (run 29): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift, slew fails at two pins in every mode | sign-off (bank run 24, top run 29) |
 
 ## Documents and RTL
 
@@ -124,9 +127,10 @@ The specification is in [doc/](doc/index.rst): the
 [integration notes](doc/integration.rst), the [review table](doc/design_review.rst)
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 [runs/](runs/index.rst), and the test-floor descriptions are in
-[doc/test/](doc/test). The descriptions there are written from bank run 23
-(the same as bank run 22's) and top run 29, and both shift checks pass
-against them.
+[doc/test/](doc/test). The bank's descriptions there are written from bank
+run 24, and `make gate-shift-bank` passes against them. The top's are still
+those of top run 29, whose banks are bank run 23's; they were checked by
+`make gate-shift-top` on that run and do not describe a top on bank run 24.
 
 ## Building and testing
 
@@ -152,7 +156,7 @@ database. Other targets:
 | `make model` | both Murphi models with rumur, outside CI |
 | `make bench` | bench, coverage and mutants at both levels |
 | `make bank-place` | bank flow through placement and its floorplan check |
-| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again; where that route leaves violations, the clean-up stage routes the whole bank again |
+| `make bank-eco` | the bank's two ECO stages on the routed database: threshold swaps for setup, slew and hold, then slew and hold buffers with every net whose pins changed routed again; where that route leaves violations, the clean-up stage routes the whole bank again (`make bank-final` then runs the third ECO, which takes the drivers of pins still over their slew limit one size up and routes their nets again) |
 | `make bank-final` | bank clock tree, routing, ECOs, final database, GDS, LEF, Liberty per corner and SDC per mode |
 | `make top-place`, `make top-final` | top flow through placement, and through the clock tree, routing, the name stage, the swap ECO, GDS and SDC per mode |
 | `make top-fix` | the top's second ECO stage on the first ECO's database (pin moves, sizing, repeaters, a leaf split, slew and hold buffers, the whole top routed again), which the third ECO (threshold swaps) and the final stage then take |
@@ -221,26 +225,29 @@ with arcs in OpenSTA. The read-back's timing reads the bank at func setup
 -0.5 ps at SS and hold +0.1 ps at FF on the flow's constraints, where
 sign-off reads +6.0 ps and +3.8 ps, and the top at setup -19.7 ps at SS in
 func, capture, bist and jtag and hold +5.0 ps at FF, as sign-off does, with
-the same two slew misses.
+the same two slew misses. Bank run 24's views were not read back.
 
 ## Open items
 
 Every miss of the sign-off command and of our own checks is listed with its
-figure in `signoff/pending`. Figures are from bank run 23 and top run 29
+figure in `signoff/pending`. Figures are from bank run 24 and top run 29
 unless a line names another run. Top run 29's whole sign-off run passes hold,
 clock slew, port skew, IR (1.313% on VDD, 1.395% on VSS against 1.6%, 398.0
 mW), DRC, LVS, routing, levels and the die goal.
 The main ones:
 
+- Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), so 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs are not proved. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
+- Bank clock slew (bank run 24): 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins, the sinks of `clkbuf_leaf_45_clk_regs` (`BUFx16f`, 40 sinks). The flow's leaf split judges each leaf at SS on placement estimates against 45 ps, and no stage after the tree judges the 60 ps limit at TT.
+- Bank utilization (bank run 24, `make layout-bank`): 55.5% of the core against our own check's 52% +- 3, with the die at the goal. Synthesis of the RTL of 4927ae0 is 162 um2 larger than bank run 23's (the replacement alone grows from 49.1 to 85.7 um2 when synthesised on its own), and the placed design has 25 more lockup latches. A probe of the resizer's power recovery after the second ECO's edits reached 55.32% with 2,886 slew misses and was not taken. Bank margins are thin too: hold +0.3 ps at FF and scan-only wire 4.81% against 5%.
+- Top run 30 (`make top-final` on bank run 24's views, started before the bank's third ECO, whose views differ only in the cell's area attribute) is recorded in `runs/closure.rst` as far as it ran; it has no sign-off run, and its own checks were not run. The top rows above and below are of top run 29, on the bank RTL of 581ac4c.
 - Top setup (top run 29): -19.7 ps at SS in func, capture, bist and jtag on 3 of 11,371 endpoints (26.5 ps in all), bank 3's `lane_rsp_valid[2]` through the four rows of pair 2's response merge into `g_pair[2].u_response_merge.rsp_data[184]`, where each row's `AO221x2` drives 115 to 147 ps of wire to the next row's repeater. The second ECO judged its edits at +5.5 ps on the detailed route's wires, and after its whole route the third ECO read -19.7 ps with every cell of the path already SLVT. No stage sizes or adds repeaters after that whole route. Top run 25's miss at `l2_miss_ready` does not appear in top run 29, and its second ECO's delay cell step found no delay cell on a worst path under 20 ps.
 - Top slew (top run 29): two pins over in every mode at every corner, `_18397_/A` and `_18185_/B` at 340.9 ps at SS against 320 ps, the loads of the repeater `wire5814` (`BUFx8`) 160 um north of it. The second ECO read no slew miss before its whole route; the third ECO made the driver SLVT, and its slew step tries no larger size or new repeater.
-- The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
+- The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). In bank run 24 the second ECO's route ended with 0 violations and the clean-up had nothing to do. The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
 
 - Top hold passes at every corner since top run 24 (the second ECO's buffers at an 8 ps margin ahead of the whole route; +5.0 ps at FF in top run 29).
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
 - The second ECO now routes the whole top again (0 violations in top runs 22, 24, 25 and 29, 3,096 s, 3,839 s, 3,049 s and 2,616 s for the stage at 14 threads); net by net its route had ended with 436 violations in top run 21.
 - Flat timing across both levels (top run 29, bank run 23): setup -35.5 ps at SS on 177 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[3]`) into bank 4's `u_config.code[3]`, then bank 3's response into pair 2's response merge and the fill stage into bank 4's fill rows, where the top's own sign-off, which meets the bank at its Liberty view, reads -19.7 ps on 3 endpoints; the gap has not been traced (`make flat-timing`). Read from the reports of top run 25 only: inside the bank the fill input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -5.6 ps at FF on 32 endpoints in func, bist and jtag (worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`, then the L2 fill inputs into `u_fill_stage.spare`) and -0.4 ps on 1 endpoint in shift and capture, which the top's sign-off passes. The flat clock limits pass (`make clock-report`: 594.9 ps and 66.5 ps at SS), with 0.1 ps left to the insertion limit.
-- Bank margins at bank run 23 are thin: scan-only wire 4.96% against 5%, utilization 54.6% against 55%, setup +5.3 ps at SS in the at-speed modes and hold +3.8 ps at FF at sign-off.
 - Top run 16's placement read 13.5 ps worse than top run 15's, and hold at the L2 fill inputs got worse; whether the south pins' new places caused it has not been traced.
 - CI (`.ci/run` on a clean clone with an empty home) passed on c8a7086 in about 1,910 s beside `make views`, on ae0050a in about 2,520 s and on b1106d9 in about 2,170 s, each beside a bank detailed route and second ECO, on f9991fb in about 1,750 s with no other run on the machine, on e506614 in about 1,970 s beside the top's scan-to-route stages, on 1ec66b5 in about 1,400 s (23 minutes) with no other run on the machine, on 02f0e21 in about 1,430 s, on d85629c in about 1,520 s and on 0976ef8 in about 1,150 s; on 0d5a462 it took 1,738 s beside a bank detailed route and a top global route.
 - Sign-off's IR and power checks take each SRAM's power from the kit's Liberty (36.1 mW of the bank's 44.9 mW on the workload), far above the specification's SRAM figures, which our own IR check uses instead.
