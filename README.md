@@ -30,8 +30,8 @@ out at the bank in bank run 24 (`make bank-final` from an empty build folder
 with the flow of 7712f5b, which this commit does not change), its die at the
 goal. Its whole sign-off run ends SIGNOFF FAIL on two checks, both open in
 `signoff/pending`: `rtl` leaves 267 RTL registers without a partner in the
-netlist, so 2,748 register next states are not proved (equiv and gatesim
-pass), and one clock leaf reaches 71.8 ps of slew at TT against 60 ps. Our
+netlist and reports 2,748 register next states as differing, 2 of them
+marked as proved different (equiv and gatesim pass), and one clock leaf reaches 71.8 ps of slew at TT against 60 ps. Our
 own `make layout-bank` fails on utilization (55.5% against 52% +- 3); the
 bank's other own checks pass. The top has not been laid out on bank run 24
 and signed off: the top rows below are of top run 29, on bank run 23's
@@ -236,7 +236,7 @@ clock slew, port skew, IR (1.313% on VDD, 1.395% on VSS against 1.6%, 398.0
 mW), DRC, LVS, routing, levels and the die goal.
 The main ones:
 
-- Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), so 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs are not proved. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
+- Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), and reports 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs as differing; its point list marks 2 registers as differing (`lane_rsp_queued`, `g_lane[2].u_buffer.pop`), 2,746 as unmatched and 56 as undecided. Whether the 2 differ in a reachable state has not been traced. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
 - Bank clock slew (bank run 24): 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins, the sinks of `clkbuf_leaf_45_clk_regs` (`BUFx16f`, 40 sinks). The flow's leaf split judges each leaf at SS on placement estimates against 45 ps, and no stage after the tree judges the 60 ps limit at TT.
 - Bank utilization (bank run 24, `make layout-bank`): 55.5% of the core against our own check's 52% +- 3, with the die at the goal. Synthesis of the RTL of 4927ae0 is 162 um2 larger than bank run 23's (the replacement alone grows from 49.1 to 85.7 um2 when synthesised on its own), and the placed design has 25 more lockup latches. A probe of the resizer's power recovery after the second ECO's edits reached 55.32% with 2,886 slew misses and was not taken. Bank margins are thin too: hold +0.3 ps at FF and scan-only wire 4.81% against 5%.
 - Top run 30 (`make top-final` on bank run 24's views, started before the bank's third ECO, whose views differ only in the cell's area attribute) is recorded in `runs/closure.rst` as far as it ran; it has no sign-off run, and its own checks were not run. The top rows above and below are of top run 29, on the bank RTL of 581ac4c.
