@@ -566,6 +566,16 @@ sign-off command read -72.6 ps and +2.1 ps there.
      - 0 (sign-off)
      - 5,360.9 (sign-off)
      - :doc:`closure`
+   * - top 30: ``make top-final`` of 4927ae0's tree on bank run 24's views before its third ECO
+     - GDS; sign-off run stopped before its end, not recorded
+     - -4.6 (sign-off, func SS)
+     - -0.005
+     - 2
+     - -1.3 ps at FF (sign-off, 1 endpoint)
+     - 0
+     - not run (sign-off's DRC did not finish)
+     - not recorded
+     - :doc:`closure`
 
 Bank runs 1 to 3 were made on the bank flow while its RTL changed; run 4 is
 ``make bank-place`` and was repeated with the same figures from a clean

@@ -16,9 +16,9 @@ SRAMs in two columns at the west side facing a 25.92 um channel, tag and check
 SRAMs beside the inner column, the four lane output queues (orange, green,
 red, purple) by the signal ports on the east edge that faces the spine;
 fillers and decaps are drawn grey. The routed top (`orris_ic`, 447.2 x 546.8
-um die in top run 29) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
+um die in top run 30) is in [doc/layout/orris_ic.png](doc/layout/orris_ic.png).
 Both are drawn by `scripts/layout_picture.py` from the final databases (bank
-run 24, top run 29).
+run 24, top run 30).
 
 Release 1.0 is tag v1.0 (commit 330865d), whose flow and databases are those
 of commit bdd7f4c (bank run 17 and top run 17). The RTL and flow have moved on
@@ -33,23 +33,29 @@ goal. Its whole sign-off run ends SIGNOFF FAIL on two checks, both open in
 netlist and reports 2,748 register next states as differing, 2 of them
 marked as proved different (equiv and gatesim pass), and one clock leaf reaches 71.8 ps of slew at TT against 60 ps. Our
 own `make layout-bank` fails on utilization (55.5% against 52% +- 3); the
-bank's other own checks pass. The top has not been laid out on bank run 24
-and signed off: the top rows below are of top run 29, on bank run 23's
-views of the RTL of 581ac4c, which ended SIGNOFF FAIL (setup -19.7 ps at SS
-on 3 endpoints, slew over at two pins), with flat timing failing (setup
--35.5 ps, hold -5.6 ps). Top run 30, `make top-final` on bank run 24's views,
-was started and is recorded as far as it ran (Open items).
+bank's other own checks pass. Top run 30 (`make top-final` on bank run 24's
+views, made before the bank's third ECO, which changed only the bank cell's
+area attribute in them) has its die at the goal; its sign-off run was
+stopped before its end, after it had read setup -4.6 ps at SS on 2
+endpoints (open in `signoff/pending`), hold -1.3 ps at FF on 1 endpoint (a
+pending row too) and slew passing, with every other check that finished
+passing; its DRC, LVS, routing, IR and clocks checks did not finish. Rows
+that name top run 29 (on bank run 23's views of the RTL of 581ac4c) were
+not measured again.
 Records are in [runs/closure.rst](runs/closure.rst), and the figures below
 name their runs.
 
 ## Targets and results
 
-The figures come from bank run 24 and top run 29 unless a row names another
+The figures come from bank run 24 and top run 30 unless a row names another
 run. Bank run 24 is `make bank-final` of the RTL of 4927ae0 from an empty
 build folder (flow of ce2cc9d, then of 7712f5b for its third ECO and the
 stages after it), its whole sign-off run (`signoff run
 signoff/orris_ic_bank.toml -j 4 --record`) and the bank's own check targets
-on its final database. Top run 29 is `make top-final` at ce2cc9d on bank run
+on its final database. Top run 30 is `make top-final` of 4927ae0's tree on
+bank run 24's views, `signoff run signoff/orris_ic.toml -j 10 --record` on
+its final database as far as it ran, and the top's own checks run directly.
+Top run 29 is `make top-final` at ce2cc9d on bank run
 23's views (the bank RTL of 581ac4c), from the scan stage of commit 6555715,
 `signoff run signoff/orris_ic.toml -j 10 --record` on its final database and
 the top's own check targets on it (the test-floor descriptions by
@@ -82,21 +88,21 @@ typical-only arcs, so SRAM paths are estimates.
 | bank slew and clock slew | Liberty and SDC limits | slew passes (worst 316.6 ps against 320 ps); clock slew fails, 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins of one leaf | sign-off `electrical`, `clocks` (bank run 24) |
 | bank DRC, LVS, routing | clean | DRC passes (0 violations), LVS passes (metal traced to pins), 0 router violations | sign-off `drc`, `lvs`, `routing` (bank run 24) |
 | bank clock | inside the top's 595 ps and 100 ps | 245.9 ps mean arrival at the port registers at SS, 38.2 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 24) |
-| top setup and hold, routed | 0.943 ns in every mode | setup -19.7 ps at SS in func, capture, bist and jtag (3 of 11,371 endpoints, 26.5 ps in all, bank 3's `lane_rsp_valid[2]` through pair 2's response rows into `g_pair[2].u_response_merge.rsp_data[184]`), passing in shift (+136.6 ps) and at TT (+118.1 ps) and FF; hold passes at every corner in every mode (+5.0 ps at FF) | sign-off `slack` (top run 29) |
-| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | slew fails at two pins in every mode at every corner (`_18397_/A` and `_18185_/B`, 340.9 ps at SS against 320 ps), capacitance passes; clock slew (48.5 ps at TT) and port skew (15.5 ps at SS, limit 47.15 ps) pass | sign-off `electrical`, `clocks` (top run 29) |
+| top setup and hold, routed | 0.943 ns in every mode | setup -4.6 ps at SS in func, capture, bist and jtag (2 of 11,367 endpoints, 4.9 ps in all, bank 3's `lane_rsp_valid[3]` into `g_pair[3].u_response_merge.rsp_data[239]`), passing in shift; hold -1.3 ps at FF in every mode on 1 endpoint (`l2_fill_data[94]` into `u_fill_stage.spare[94]`) | sign-off `slack` (top run 30, a sign-off run stopped before its end) |
+| top slew and clocks | Liberty and SDC limits, 60 ps clock slew | top run 30: slew and capacitance pass in every mode at every corner; its `clocks` check did not finish. Top run 29: clock slew 48.5 ps at TT and port skew 15.5 ps at SS (limit 47.15 ps) pass | sign-off `electrical` (top run 30), `clocks` (top run 29) |
 | top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes; routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 29) |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 594.9 ps insertion (top registers) and 66.5 ps skew at SS in every mode; 571.1 ps at the bank registers, 554.0 ps at the SRAMs; FF 397.7 ps and 47.5 ps | own check `make clock-report` (top run 29, bank run 23) |
 | setup and hold, flat across both levels | 0.943 ns in every mode | setup -35.5 ps at SS in func, capture, bist and jtag (177 endpoints, worst from the top's fill stage into bank 4's `u_config.code[3]`), passing in shift; hold -5.6 ps at FF in func, bist and jtag (32 endpoints, worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`) and -0.4 ps in shift and capture (1 endpoint), passing at SS | own check `make flat-timing` (top run 29, bank run 23) |
-| SLVT share | at most 35% per level | bank 0.8% of 36,653 cells, top 13.6% of 33,016 cells | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
+| SLVT share | at most 35% per level | bank 0.8% of 36,653 cells, top 16.0% of 32,926 cells | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
 | bank IR drop | 1% at 1.25x the heavier load | 0.594% (VDD) and 0.597% (VSS), BIST case 20.2 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 24) |
 | bank IR drop at workload | 0.8% | 0.608% on VDD (4.25 mV), 0.586% on VSS (4.10 mV) | sign-off `ir` (bank run 24) |
 | bank power on the workload | recorded | 46.84 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 24) |
 | top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 1.227% (VDD) and 0.831% (VSS) at 1.25x the BIST load (184.6 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.764% and 1.351%; sign-off reads 1.313% on VDD and 1.395% on VSS at workload (398.0 mW) against 1.6% | own check `make ir-top` (top run 29, bank run 23), sign-off `ir` (top run 29) |
-| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 24): 16 chains of 383 to 384 flops, 387 lockup latches, one at each chain end and each change of clock branch; top (run 29): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 30 top latches | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
-| scan-only wire | under 5% of signal wire | bank 4.81% with the scan enable tree counted; top 1.18% with its scan enable tree | own checks `make layout-bank` (bank run 24), `make layout-top` (top run 29) |
-| shift simulation, final netlists | every chain | bank: 16 chains of 383 to 384 flops pass (640 shift cycles), the traced chains matching doc/test/ as written from bank run 24; top: 8 chains of 6,541 to 6,542 flops pass (6,798 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 29 | own checks `make gate-shift-bank` (bank run 24), `make gate-shift-top` (top run 29) |
-| control outputs after reset, four-state | none unknown | bank (run 24): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 24), `make gate-xcheck-top` (top run 29) |
-| modes closed | func, shift, capture, bist, jtag | bank (run 24): setup, hold and slew pass in every mode at SS, TT and FF, clock slew fails at TT in every mode; top (run 29): hold passes in every mode at every corner, setup fails at SS in func, capture, bist and jtag and passes in shift, slew fails at two pins in every mode | sign-off (bank run 24, top run 29) |
+| scan | 16 chains per bank, 8 at the top, within 1% | bank (run 24): 16 chains of 383 to 384 flops, 387 lockup latches, one at each chain end and each change of clock branch; top (run 30): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 26 top latches | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
+| scan-only wire | under 5% of signal wire | bank 4.81% with the scan enable tree counted; top 1.20% with its scan enable tree | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
+| shift simulation, final netlists | every chain | bank: 16 chains of 383 to 384 flops pass (640 shift cycles), the traced chains matching doc/test/ as written from bank run 24; top: 8 chains of 6,605 to 6,606 flops pass (6,862 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 30 | own checks `make gate-shift-bank` (bank run 24), `make gate-shift-top` (top run 30) |
+| control outputs after reset, four-state | none unknown | bank (run 24): 12 outputs known for 200 cycles after a 4-cycle reset; top: 7 outputs known for 200 cycles after a 4-cycle reset, final netlists | own checks `make gate-xcheck-bank` (bank run 24), `make gate-xcheck-top` (top run 30) |
+| modes closed | func, shift, capture, bist, jtag | bank (run 24): setup, hold and slew pass in every mode at SS, TT and FF, clock slew fails at TT in every mode; top (run 30, a sign-off run stopped before its end): setup fails at SS in func, capture, bist and jtag and passes in shift, hold fails at FF in every mode on 1 endpoint, slew passes | sign-off (bank run 24, top run 30) |
 
 ## Documents and RTL
 
@@ -127,10 +133,8 @@ The specification is in [doc/](doc/index.rst): the
 [integration notes](doc/integration.rst), the [review table](doc/design_review.rst)
 and the [protocol models](doc/protocol_model.rst). Runs are recorded in
 [runs/](runs/index.rst), and the test-floor descriptions are in
-[doc/test/](doc/test). The bank's descriptions there are written from bank
-run 24, and `make gate-shift-bank` passes against them. The top's are still
-those of top run 29, whose banks are bank run 23's; they were checked by
-`make gate-shift-top` on that run and do not describe a top on bank run 24.
+[doc/test/](doc/test). The descriptions there are written from bank run 24
+and top run 30, and both shift checks pass against them.
 
 ## Building and testing
 
@@ -230,7 +234,7 @@ the same two slew misses. Bank run 24's views were not read back.
 ## Open items
 
 Every miss of the sign-off command and of our own checks is listed with its
-figure in `signoff/pending`. Figures are from bank run 24 and top run 29
+figure in `signoff/pending`. Figures are from bank run 24 and top run 30
 unless a line names another run. Top run 29's whole sign-off run passes hold,
 clock slew, port skew, IR (1.313% on VDD, 1.395% on VSS against 1.6%, 398.0
 mW), DRC, LVS, routing, levels and the die goal.
@@ -239,12 +243,11 @@ The main ones:
 - Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), and reports 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs as differing; its point list marks 2 registers as differing (`lane_rsp_queued`, `g_lane[2].u_buffer.pop`), 2,746 as unmatched and 56 as undecided. Whether the 2 differ in a reachable state has not been traced. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
 - Bank clock slew (bank run 24): 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins, the sinks of `clkbuf_leaf_45_clk_regs` (`BUFx16f`, 40 sinks). The flow's leaf split judges each leaf at SS on placement estimates against 45 ps, and no stage after the tree judges the 60 ps limit at TT.
 - Bank utilization (bank run 24, `make layout-bank`): 55.5% of the core against our own check's 52% +- 3, with the die at the goal. Synthesis of the RTL of 4927ae0 is 162 um2 larger than bank run 23's (the replacement alone grows from 49.1 to 85.7 um2 when synthesised on its own), and the placed design has 25 more lockup latches. A probe of the resizer's power recovery after the second ECO's edits reached 55.32% with 2,886 slew misses and was not taken. Bank margins are thin too: hold +0.3 ps at FF and scan-only wire 4.81% against 5%.
-- Top run 30 (`make top-final` on bank run 24's views, started before the bank's third ECO, whose views differ only in the cell's area attribute) is recorded in `runs/closure.rst` as far as it ran; it has no sign-off run, and its own checks were not run. The top rows above and below are of top run 29, on the bank RTL of 581ac4c.
-- Top setup (top run 29): -19.7 ps at SS in func, capture, bist and jtag on 3 of 11,371 endpoints (26.5 ps in all), bank 3's `lane_rsp_valid[2]` through the four rows of pair 2's response merge into `g_pair[2].u_response_merge.rsp_data[184]`, where each row's `AO221x2` drives 115 to 147 ps of wire to the next row's repeater. The second ECO judged its edits at +5.5 ps on the detailed route's wires, and after its whole route the third ECO read -19.7 ps with every cell of the path already SLVT. No stage sizes or adds repeaters after that whole route. Top run 25's miss at `l2_miss_ready` does not appear in top run 29, and its second ECO's delay cell step found no delay cell on a worst path under 20 ps.
-- Top slew (top run 29): two pins over in every mode at every corner, `_18397_/A` and `_18185_/B` at 340.9 ps at SS against 320 ps, the loads of the repeater `wire5814` (`BUFx8`) 160 um north of it. The second ECO read no slew miss before its whole route; the third ECO made the driver SLVT, and its slew step tries no larger size or new repeater.
+- Top run 30's sign-off run (on bank run 24's views) was stopped before its end: its DRC, LVS, routing, IR, clocks, SDC and exception checks did not finish, and nothing was recorded in `runs/signoff.csv`. Its own `make flat-timing`, `make clock-report`, `make gate-bist` and `make ir-top` results are given in `runs/closure.rst` where they finished, and its hand-off views were not read back.
+- Top setup (top run 30): -4.6 ps at SS in func, capture, bist and jtag on 2 of 11,367 endpoints, bank 3's `lane_rsp_valid[3]` into `g_pair[3].u_response_merge.rsp_data[239]` through pair 3's response rows. The second ECO judged its edits at +6.2 ps on the detailed route's wires; after its whole route the third ECO read -28.0 ps and took it to -4.6 ps by flavour swaps alone. No stage sizes cells up or adds repeaters after that whole route.
+- Top hold (top run 30): -1.3 ps at FF in every mode on 1 endpoint, `l2_fill_data[94]` into `u_fill_stage.spare[94]`; the second ECO buffered hold to an 8 ps margin before its whole route, and the third ECO's hold step made no cell slower.
 - The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). In bank run 24 the second ECO's route ended with 0 violations and the clean-up had nothing to do. The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
 
-- Top hold passes at every corner since top run 24 (the second ECO's buffers at an 8 ps margin ahead of the whole route; +5.0 ps at FF in top run 29).
 - The flow's own final report still reads the ports against a reference register chosen before the SPEF is read (top run 21: 21 ps late at SS), since every common stage reads its SDC first; the top's second and third ECOs read the SDC again after the SPEF. Moving the common stages reruns both levels from the bank's ECO on and has not been done.
 - The second ECO now routes the whole top again (0 violations in top runs 22, 24, 25 and 29, 3,096 s, 3,839 s, 3,049 s and 2,616 s for the stage at 14 threads); net by net its route had ended with 436 violations in top run 21.
 - Flat timing across both levels (top run 29, bank run 23): setup -35.5 ps at SS on 177 endpoints, worst from the top's fill stage (`u_fill_stage.fill_data[3]`) into bank 4's `u_config.code[3]`, then bank 3's response into pair 2's response merge and the fill stage into bank 4's fill rows, where the top's own sign-off, which meets the bank at its Liberty view, reads -19.7 ps on 3 endpoints; the gap has not been traced (`make flat-timing`). Read from the reports of top run 25 only: inside the bank the fill input runs through three hold buffers and an input buffer in series, which the bank's input budget of 0 ps at the minimum asks for at its gated fill rows, the view's setup arcs are scalars written without an input slew, and flat timing derates the bank's own cells and clock tree by 5%, which the view's arc does not carry. Hold -5.6 ps at FF on 32 endpoints in func, bist and jtag (worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`, then the L2 fill inputs into `u_fill_stage.spare`) and -0.4 ps on 1 endpoint in shift and capture, which the top's sign-off passes. The flat clock limits pass (`make clock-report`: 594.9 ps and 66.5 ps at SS), with 0.1 ps left to the insertion limit.
