@@ -39,7 +39,8 @@ area attribute in them) has its die at the goal; its sign-off run was
 stopped before its end, after it had read setup -4.6 ps at SS on 2
 endpoints (open in `signoff/pending`), hold -1.3 ps at FF on 1 endpoint (a
 pending row too) and slew passing, with every other check that finished
-passing; its DRC, LVS, routing, IR and clocks checks did not finish. Rows
+passing (clocks, LVS and IR among them); its routing, DRC and exceptions
+checks did not finish. Rows
 that name top run 29 (on bank run 23's views of the RTL of 581ac4c) were
 not measured again.
 Records are in [runs/closure.rst](runs/closure.rst), and the figures below
@@ -97,7 +98,7 @@ typical-only arcs, so SRAM paths are estimates.
 | bank IR drop | 1% at 1.25x the heavier load | 0.594% (VDD) and 0.597% (VSS), BIST case 20.2 mW at 1.25x (measured workload activity, SRAMs at the specification's figures) | own check `make ir-bank` (bank run 24) |
 | bank IR drop at workload | 0.8% | 0.608% on VDD (4.25 mV), 0.586% on VSS (4.10 mV) | sign-off `ir` (bank run 24) |
 | bank power on the workload | recorded | 46.84 mW at TT, SRAMs at their Liberty power | sign-off `power` (bank run 24) |
-| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 1.227% (VDD) and 0.831% (VSS) at 1.25x the BIST load (184.6 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.764% and 1.351%; sign-off reads 1.313% on VDD and 1.395% on VSS at workload (398.0 mW) against 1.6% | own check `make ir-top` (top run 29, bank run 23), sign-off `ir` (top run 29) |
+| top IR drop | 2% at 1.25x the heavier load, bank and top together at most 3% | 1.202% (VDD) and 0.829% (VSS) at 1.25x the BIST load (150.8 mW, measured workload activity, SRAMs at the specification's figures); with the bank's drop 1.795% and 1.426%; sign-off `ir` passes (top run 30); top run 29's sign-off read 1.313% on VDD and 1.395% on VSS at workload (398.0 mW) against 1.6% | `scripts/ir_drop.tcl` on the top (top run 30, bank run 24), sign-off `ir` (top runs 30 and 29) |
 | scan | 16 chains per bank, 8 at the top, within 1% | bank (run 24): 16 chains of 383 to 384 flops, 387 lockup latches, one at each chain end and each change of clock branch; top (run 30): 8 chains, each from `scan_in[k]` through bank k's 16 chains, a lockup latch and a top segment of 471 to 472 flops to `scan_out[k]`, 26 top latches | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
 | scan-only wire | under 5% of signal wire | bank 4.81% with the scan enable tree counted; top 1.20% with its scan enable tree | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
 | shift simulation, final netlists | every chain | bank: 16 chains of 383 to 384 flops pass (640 shift cycles), the traced chains matching doc/test/ as written from bank run 24; top: 8 chains of 6,605 to 6,606 flops pass (6,862 shift cycles), each through its bank's 16 chains, matching the top's descriptions as written from top run 30 | own checks `make gate-shift-bank` (bank run 24), `make gate-shift-top` (top run 30) |
@@ -243,7 +244,7 @@ The main ones:
 - Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), and reports 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs as differing; its point list marks 2 registers as differing (`lane_rsp_queued`, `g_lane[2].u_buffer.pop`), 2,746 as unmatched and 56 as undecided. Whether the 2 differ in a reachable state has not been traced. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
 - Bank clock slew (bank run 24): 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins, the sinks of `clkbuf_leaf_45_clk_regs` (`BUFx16f`, 40 sinks). The flow's leaf split judges each leaf at SS on placement estimates against 45 ps, and no stage after the tree judges the 60 ps limit at TT.
 - Bank utilization (bank run 24, `make layout-bank`): 55.5% of the core against our own check's 52% +- 3, with the die at the goal. Synthesis of the RTL of 4927ae0 is 162 um2 larger than bank run 23's (the replacement alone grows from 49.1 to 85.7 um2 when synthesised on its own), and the placed design has 25 more lockup latches. A probe of the resizer's power recovery after the second ECO's edits reached 55.32% with 2,886 slew misses and was not taken. Bank margins are thin too: hold +0.3 ps at FF and scan-only wire 4.81% against 5%.
-- Top run 30's sign-off run (on bank run 24's views) was stopped before its end: its DRC, LVS, routing, IR, clocks, SDC and exception checks did not finish, and nothing was recorded in `runs/signoff.csv`. Its own `make flat-timing`, `make clock-report`, `make gate-bist` and `make ir-top` results are given in `runs/closure.rst` where they finished, and its hand-off views were not read back.
+- Top run 30's sign-off run (on bank run 24's views) was stopped before its end: its clocks (40 of 40 items), constrained, sdc, LVS and IR checks had passed, but routing, DRC, exceptions, levels and goals had not finished, and nothing was recorded in `runs/signoff.csv`. Our own IR check on it passes (1.202% on VDD and 0.829% on VSS at 1.25 times the BIST load, 1.795% and 1.426% with the bank's). Its `make flat-timing`, `make clock-report` and `make gate-bist` results are given in `runs/closure.rst` where they finished, and its hand-off views were not read back.
 - Top setup (top run 30): -4.6 ps at SS in func, capture, bist and jtag on 2 of 11,367 endpoints, bank 3's `lane_rsp_valid[3]` into `g_pair[3].u_response_merge.rsp_data[239]` through pair 3's response rows. The second ECO judged its edits at +6.2 ps on the detailed route's wires; after its whole route the third ECO read -28.0 ps and took it to -4.6 ps by flavour swaps alone. No stage sizes cells up or adds repeaters after that whole route.
 - Top hold (top run 30): -1.3 ps at FF in every mode on 1 endpoint, `l2_fill_data[94]` into `u_fill_stage.spare[94]`; the second ECO buffered hold to an 8 ps margin before its whole route, and the third ECO's hold step made no cell slower.
 - The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). In bank run 24 the second ECO's route ended with 0 violations and the clean-up had nothing to do. The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
