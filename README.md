@@ -39,7 +39,7 @@ area attribute in them) has its die at the goal; its sign-off run was
 stopped before its end, after it had read setup -4.6 ps at SS on 2
 endpoints (open in `signoff/pending`), hold -1.3 ps at FF on 1 endpoint (a
 pending row too) and slew passing, with every other check that finished
-passing (clocks, LVS and IR among them); its routing, DRC and exceptions
+passing (clocks, LVS, IR and routing among them); its DRC and exceptions
 checks did not finish. Rows
 that name top run 29 (on bank run 23's views of the RTL of 581ac4c) were
 not measured again.
@@ -91,7 +91,7 @@ typical-only arcs, so SRAM paths are estimates.
 | bank clock | inside the top's 595 ps and 100 ps | 245.9 ps mean arrival at the port registers at SS, 38.2 ps port skew (limit 47.15 ps) | sign-off `clocks` (bank run 24) |
 | top setup and hold, routed | 0.943 ns in every mode | setup -4.6 ps at SS in func, capture, bist and jtag (2 of 11,367 endpoints, 4.9 ps in all, bank 3's `lane_rsp_valid[3]` into `g_pair[3].u_response_merge.rsp_data[239]`), passing in shift; hold -1.3 ps at FF in every mode on 1 endpoint (`l2_fill_data[94]` into `u_fill_stage.spare[94]`) | sign-off `slack` (top run 30, a sign-off run stopped before its end) |
 | top slew and clocks | Liberty and SDC limits, 60 ps clock slew | top run 30: slew and capacitance pass in every mode at every corner; its `clocks` check did not finish. Top run 29: clock slew 48.5 ps at TT and port skew 15.5 ps at SS (limit 47.15 ps) pass | sign-off `electrical` (top run 30), `clocks` (top run 29) |
-| top DRC, LVS, routing | clean | DRC: no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on; LVS passes; routing passes (0 violations, 0 opens) | sign-off `drc`, `lvs`, `routing` (top run 29) |
+| top DRC, LVS, routing | clean | top run 30: LVS passes, routing passes (0 violations, 0 opens), DRC did not finish before the run was stopped. Top run 29: DRC showed no marker outside the rules that stock blocks break, in the 495 of 2,475 windows that the deck ran on | sign-off `lvs`, `routing` (top run 30), `drc` (top run 29) |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 594.9 ps insertion (top registers) and 66.5 ps skew at SS in every mode; 571.1 ps at the bank registers, 554.0 ps at the SRAMs; FF 397.7 ps and 47.5 ps | own check `make clock-report` (top run 29, bank run 23) |
 | setup and hold, flat across both levels | 0.943 ns in every mode | setup -35.5 ps at SS in func, capture, bist and jtag (177 endpoints, worst from the top's fill stage into bank 4's `u_config.code[3]`), passing in shift; hold -5.6 ps at FF in func, bist and jtag (32 endpoints, worst `core_req_addr[8]` into `g_pair[0].u_request_port.copy_a_addr[8]`) and -0.4 ps in shift and capture (1 endpoint), passing at SS | own check `make flat-timing` (top run 29, bank run 23) |
 | SLVT share | at most 35% per level | bank 0.8% of 36,653 cells, top 16.0% of 32,926 cells | own checks `make layout-bank` (bank run 24), `scripts/check_layout.tcl` on the top (top run 30) |
@@ -244,7 +244,7 @@ The main ones:
 - Bank `rtl` (bank run 24's whole sign-off run): the check pairs the RTL's registers with the final netlist and leaves 267 RTL registers and 600 netlist registers without a partner (224 flops of the synthesised netlist have no name, 220 of them from `orris_ic_maintenance.sv` line 155, against 169 in bank run 23, which passed), and reports 2 outputs (`lane_rsp_queued[1]` and `[2]`), 2,748 register next states and 892 SRAM inputs as differing; its point list marks 2 registers as differing (`lane_rsp_queued`, `g_lane[2].u_buffer.pop`), 2,746 as unmatched and 56 as undecided. Whether the 2 differ in a reachable state has not been traced. `equiv` (final netlist against synthesis) and `gatesim` (every bench run on both netlists) pass. The cause has not been traced; the command's help says that proofs are clearer when flip-flops keep their names through synthesis, which the flow does not do.
 - Bank clock slew (bank run 24): 71.8 ps at TT against 60 ps on 10 of 6,521 clock pins, the sinks of `clkbuf_leaf_45_clk_regs` (`BUFx16f`, 40 sinks). The flow's leaf split judges each leaf at SS on placement estimates against 45 ps, and no stage after the tree judges the 60 ps limit at TT.
 - Bank utilization (bank run 24, `make layout-bank`): 55.5% of the core against our own check's 52% +- 3, with the die at the goal. Synthesis of the RTL of 4927ae0 is 162 um2 larger than bank run 23's (the replacement alone grows from 49.1 to 85.7 um2 when synthesised on its own), and the placed design has 25 more lockup latches. A probe of the resizer's power recovery after the second ECO's edits reached 55.32% with 2,886 slew misses and was not taken. Bank margins are thin too: hold +0.3 ps at FF and scan-only wire 4.81% against 5%.
-- Top run 30's sign-off run (on bank run 24's views) was stopped before its end: its clocks (40 of 40 items), constrained, sdc, LVS and IR checks had passed, but routing, DRC, exceptions, levels and goals had not finished, and nothing was recorded in `runs/signoff.csv`. Our own IR check on it passes (1.202% on VDD and 0.829% on VSS at 1.25 times the BIST load, 1.795% and 1.426% with the bank's). Its `make flat-timing`, `make clock-report` and `make gate-bist` results are given in `runs/closure.rst` where they finished, and its hand-off views were not read back.
+- Top run 30's sign-off run (on bank run 24's views) was stopped before its end: its clocks (40 of 40 items), constrained, sdc, LVS, IR and routing checks had passed, but DRC, exceptions, levels and goals had not finished, and nothing was recorded in `runs/signoff.csv`. Our own IR check on it passes (1.202% on VDD and 0.829% on VSS at 1.25 times the BIST load, 1.795% and 1.426% with the bank's). Its `make flat-timing`, `make clock-report` and `make gate-bist` results are given in `runs/closure.rst` where they finished, and its hand-off views were not read back.
 - Top setup (top run 30): -4.6 ps at SS in func, capture, bist and jtag on 2 of 11,367 endpoints, bank 3's `lane_rsp_valid[3]` into `g_pair[3].u_response_merge.rsp_data[239]` through pair 3's response rows. The second ECO judged its edits at +6.2 ps on the detailed route's wires; after its whole route the third ECO read -28.0 ps and took it to -4.6 ps by flavour swaps alone. No stage sizes cells up or adds repeaters after that whole route.
 - Top hold (top run 30): -1.3 ps at FF in every mode on 1 endpoint, `l2_fill_data[94]` into `u_fill_stage.spare[94]`; the second ECO buffered hold to an 8 ps margin before its whole route, and the third ECO's hold step made no cell slower.
 - The bank's second ECO routes net by net, and in bank runs 22 and 23 that route stopped at 254 and 260 violations; the clean-up stage (`flow/common/route_clean.tcl`) then routed the whole bank again to 0 violations (1,696 s and 1,406 s at 14 threads). In bank run 24 the second ECO's route ended with 0 violations and the clean-up had nothing to do. The flow's multicycle on scan_en still gives it about 9 ns where sign-off's shift mode gives 5 ns; only the second ECO's sizing of the scan enable tree judges shift mode itself (+222.1 ps at sign-off in bank run 23).
